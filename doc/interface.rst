@@ -193,7 +193,7 @@ A flagged hit has [9:4] zero and one of these codes in [3:1]:
    * - 3
      - no trailing edge: a new leading edge came first, or none came within 20 clk_core cycles of the leading edge
 
-A trailing edge with no pending leading edge is discarded. A leading edge is closed with code 3 once its coarse age reaches 20 cycles while its channel's edge FIFO is empty, and a trailing edge that arrives later is discarded.
+A trailing edge with no pending leading edge is discarded. A leading edge is closed with code 3 once its coarse age reaches 20 cycles while its channel's edge FIFO is empty, and a trailing edge that arrives later is discarded. Seen from the ports, a trailing edge 17 cycles or less after its leading edge is always paired, and one 23 cycles or more after it never is, unless records of the channel are still queued.
 
 Frame
 -----
@@ -241,12 +241,12 @@ An accept's frame misses hits, and carries error bit 15, when an L1 bank has not
 Triggerless mode
 ----------------
 
-With CONTROL.TRIGGERLESS set, trg_l1a is ignored and the core makes one accept at every clk_core edge whose coarse count is a multiple of 256, with stamp S equal to that count and window [S - 256, S - 1]. The windows tile time, so every hit appears in exactly one frame. Its bunch ID is the bunch counter of the clk_bx cycle that holds that edge. Event IDs count these accepts as they count level-1 accepts.
+With CONTROL.TRIGGERLESS set, trg_l1a is ignored and the core makes one accept at every clk_core edge whose coarse count is a multiple of 256, with stamp S equal to that count and window [S - 256, S - 1] (an offset of 256 and a width of 255, whatever WINDOW holds). The windows tile time, so every hit appears in exactly one frame. Its bunch ID is the bunch counter of the clk_bx cycle that holds that edge. Event IDs count these accepts as they count level-1 accepts.
 
 Trigger inputs
 --------------
 
-Each clk_bx edge samples trg_l1a, trg_bcr and trg_ecr. The bunch counter counts clk_bx edges modulo 4,096; an edge that samples trg_bcr high sets it to 0. The bunch ID of an accept is the bunch counter after the capturing edge, so an accept sampled together with trg_bcr has bunch ID 0.
+Each clk_bx edge samples trg_l1a, trg_bcr and trg_ecr. The bunch counter counts clk_bx edges modulo 4,096; an edge that samples trg_bcr high sets it to 0. rst_core_n clears it, and it counts from the first clk_bx edge after the reset ends. The bunch ID of an accept is the bunch counter after the capturing edge, so an accept sampled together with trg_bcr has bunch ID 0.
 
 The event counter counts accepts. An edge that samples trg_ecr high sets it to 0 before an accept at the same edge is counted, so that accept has event ID 0 and the next has 1. An accept that finds the trigger FIFO full (eight accepts waiting) is dropped, is counted in ACCEPTS_DROPPED, sets error bit 18 in the next trailer and still advances the event counter. An accept is taken at most once per clk_bx cycle.
 
@@ -299,7 +299,7 @@ The APB port has no wait states: apb_pready is high in every access phase once p
      - ACCEPTS
      - RO
      - 0
-     - [15:0] accepts taken into the trigger FIFO
+     - [15:0] accepts taken into the trigger FIFO, triggerless ones included
    * - 0x014
      - ACCEPTS_DROPPED
      - RO
@@ -370,7 +370,7 @@ Requests that meet
    * - two or more records for one pairing unit in one cycle
      - the unit takes one record that closes a hit and one leading-only record from another channel, chosen round-robin; the rest wait in their edge FIFOs. Only the order of words in the bank depends on it
    * - configuration write during traffic
-     - the new values reach clk_core together; an accept uses the window in force when it reaches clk_core. Old words are retired against the offset in force, so an offset raised while accepts are waiting can leave those frames without their oldest hits
+     - the new values reach clk_core together; an accept uses the window in force when it reaches clk_core. Words are retired against the window start of the oldest waiting accept, or against the offset in force when none waits, so an offset raised while hits are flowing can leave the next accepts without hits older than the previous offset
    * - trg_bcr or trg_ecr during an event
      - the event keeps the IDs of its accept; the reset acts on later accepts, and on one at the same edge as stated under Trigger inputs
    * - accept while the trigger FIFO is full

@@ -37,7 +37,7 @@ Constants
      - 4
      - words in each matcher's output FIFO
 
-The bound on D follows from the pairing unit. A hit's trailing edge comes at most 16 cycles after its leading edge, or the leading edge is closed at 20 cycles. Its record then waits behind at most EDGE_FIFO_DEPTH - 1 records of its own channel, each taken within eight cycles by the round-robin, and the capture, pairing and write stages add five cycles. At a depth of 6 this gives 20 + 48 + 8 + 5 = 81 cycles, which D = 96 covers. An assertion in ``l1_buffer`` checks the bound on every write.
+D bounds the time from a hit's leading coarse time to its write into the bank, and so also the disorder between hits. A hit's trailing edge comes at most 16 cycles after its leading edge, or the leading edge is closed at 20 cycles. Its record then waits behind the other records of its channel, at most EDGE_FIFO_DEPTH takes in all (a record that gives two hit words is taken twice), and the round-robin serves each channel within eight cycles. The closing slot adds up to eight more, and the capture, pairing and write stages five. At a depth of 6 this gives 20 + 48 + 8 + 5 = 81 cycles, which D = 96 covers. An assertion in ``l1_buffer`` checks the bound on every write.
 
 Every modular compare is exact because no time compared is more than 2,047 cycles from another. A retained word is at most EVENT_AGE_LIMIT + OFFSET + D + RETIRE_MARGIN = 768 + 1,023 + 96 + 4 = 1,891 cycles old, and a window end is never more than 255 cycles after its stamp.
 
@@ -97,7 +97,7 @@ Each of the four banks is a RM_IHPSG13_2P_512x32_c2_bm_bist behind ``sram_2p_512
 matcher
 ~~~~~~~
 
-Each matcher owns port B of its bank. It keeps its own queue of accepts (stamp, window start, window end), filled by the trigger unit, and works through them in order. The search for one accept starts at the head, reads one word per cycle and consumes nothing. A word matches when its coarse leading time t satisfies (t - start) mod 4,096 <= WIDTH, and is pushed into the output FIFO. The search ends on the first word with (t - end) mod 4,096, read as a signed 12-bit number, greater than D, or on reaching the write pointer once (now - D - end), read the same way, is positive. It then pushes an end marker.
+Each matcher owns port B of its bank. It keeps its own queue of accepts (stamp, window start, window end), filled by the trigger unit, and works through them in order. The search for one accept starts at the head, reads one word per cycle and consumes nothing. A word matches when its coarse leading time t satisfies (t - start) mod 4,096 <= (end - start) mod 4,096, and is pushed into the output FIFO. The search ends on the first word with (t - end) mod 4,096, read as a signed 12-bit number, greater than D, or on reaching the write pointer once (now - D - end), read the same way, is positive. It then pushes an end marker.
 
 Port B samples the matcher's next-pointer value at the edge that loads the pointer register, and the read data is registered at the next edge, so the decision on a word comes two cycles after its address. The two words read after the word that ends the search are discarded, and a full output FIFO makes the matcher stop and later read again from the first word not yet decided. While idle, the matcher keeps the head word read, so that a new accept is compared against it at once.
 
