@@ -246,7 +246,7 @@ With CONTROL.TRIGGERLESS set, trg_l1a is ignored and the core makes one accept a
 Trigger inputs
 --------------
 
-Each clk_bx edge samples trg_l1a, trg_bcr and trg_ecr. The bunch counter counts clk_bx edges modulo 4,096; an edge that samples trg_bcr high sets it to 0. rst_core_n clears it, and it counts from the first clk_bx edge after the reset ends. The bunch ID of an accept is the bunch counter after the capturing edge, so an accept sampled together with trg_bcr has bunch ID 0.
+Each clk_bx edge samples trg_l1a, trg_bcr and trg_ecr. The bunch counter counts clk_bx edges modulo 4,096; an edge that samples trg_bcr high sets it to 0. rst_core_n clears it, and it first counts at the third clk_bx edge after rst_core_n rises. The bunch ID of an accept is the bunch counter after the capturing edge, so an accept sampled together with trg_bcr has bunch ID 0.
 
 The event counter counts accepts. An edge that samples trg_ecr high sets it to 0 before an accept at the same edge is counted, so that accept has event ID 0 and the next has 1. An accept that finds the trigger FIFO full (eight accepts waiting) is dropped, is counted in ACCEPTS_DROPPED, sets error bit 18 in the next trailer and still advances the event counter. An accept is taken at most once per clk_bx cycle.
 
@@ -260,12 +260,12 @@ Readout
 
 Each 32-bit word is sent as two halves, bits [31:16] first. A half is transferred at a clk_ro edge at which ro_valid and ro_ready are both high. Once ro_valid is high, it and ro_data stay unchanged until the transfer. The first half after rst_ro_n, or after a derandomizer reset, is the upper half of a header. With ro_ready held high and words waiting, one half is sent at every clk_ro edge (40.08 M words/s).
 
-A word written into an empty derandomizer at clk_core edge W, with the readout idle, appears with ro_valid at the third or fourth clk_ro edge after W. The readout latency of the first hit word of a frame is at least three clk_ro periods (37.4 ns) after its write, which is the figure that the latency measurement subtracts.
+A word written into an empty derandomizer at clk_core edge W, with the readout idle, appears with ro_valid at the fourth or fifth clk_ro edge after W (the fifth when a synchronizer stage misses the write). The readout latency of any word is therefore more than three clk_ro periods (37.4 ns), which is the figure that the latency measurement subtracts.
 
 APB registers
 -------------
 
-The APB port has no wait states: apb_pready is high in every access phase once presetn has ended. Bits [1:0] of apb_paddr are ignored. An access to an unmapped address, or a write to a read-only register, completes with apb_pslverr high, returns zero and changes nothing. Unused bits read as zero.
+The APB port has no wait states: apb_pready is high in every access phase from the third pclk edge after presetn rises. Bits [1:0] of apb_paddr are ignored. An access to an unmapped address, or a write to a read-only register, completes with apb_pslverr high, returns zero and changes nothing. Unused bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +328,12 @@ The APB port has no wait states: apb_pready is high in every access phase once p
 
 The counters saturate at 0xFFFF and are cleared only by rst_core_n. They are copied to the pclk side continuously, so a read returns a value at most 1.6 us old.
 
-The configuration registers (CONTROL, WINDOW, CHANNEL_MASK) are copied to clk_core continuously and all together. A write takes effect in clk_core within 1.6 us after its access phase. After rst_core_n or presetn ends, clk_core works with the reset values until the first copy arrives, within 1.6 us after the later of the two.
+The configuration registers (CONTROL, WINDOW, CHANNEL_MASK) are copied to clk_core continuously and all together. A write takes effect in clk_core within 1.6 us after its access phase. After rst_core_n ends, clk_core works with the reset values until the first copy arrives, within 1.6 us. After presetn alone, clk_core keeps the old values until the next copy, which carries the reset values.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released in each clock domain by a two-stage synchronizer. Logic leaves reset at the second rising edge of its clock after the reset input rises, and an input is first taken at the third. A reset must stay asserted for at least 250 ns, which covers three cycles of every clock that it clears and the derandomizer handshake below.
+Every reset is asserted asynchronously and released in each clock domain by a two-stage synchronizer. Logic leaves reset at the second rising edge of its clock after the reset input rises, and an input is first taken at the third. A reset must stay asserted for at least 250 ns with every clock running, which covers three cycles of every clock that it clears and the derandomizer handshake below. The clocks must run during reset because the derandomizer pointers are cleared only by that handshake.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ Every reset is asserted asynchronously and released in each clock domain by a tw
      - APB registers (the configuration returns to its reset values)
      - apb_pready is low; clk_core takes the reset values with the next copy
 
-The derandomizer reset starts when either rst_core_n or rst_ro_n is asserted. Each side first stops (the packer sees the ring full and the readout sees it empty), then clears its pointer once it sees that the other side has stopped, so that no pointer changes while the other side reads it. It ends once both resets have ended. A frame cut by it is lost whole from the point of view of the receiver: the receiver discards a header that is not followed by a trailer before the next header.
+The derandomizer reset starts within three cycles of each clock after either rst_core_n or rst_ro_n is asserted. Each side first stops (the packer sees the ring full and the readout sees it empty), then clears its pointer once it sees that the other side has stopped, so that no pointer changes while the other side reads it. It ends once both resets have ended. A frame cut by it is lost whole from the point of view of the receiver: the receiver discards a header that is not followed by a trailer before the next header.
 
 Requests that meet
 ------------------

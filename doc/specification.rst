@@ -152,3 +152,561 @@ Wrappers
      - two flip-flops in the receiving clock
    * - reset_sync
      - asynchronous assertion, release after two flip-flops, bypassed by scan_mode
+
+Clocking and resets
+-------------------
+
+Clocks
+~~~~~~
+
+Four clocks enter at pins on the north edge, and their generators are outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Source
+     - Logic
+     - Flip-flops
+   * - clk_core
+     - 8.3167
+     - chip clock generator
+     - channel capture, coarse counters, pairing, L1 write and read, matchers, clk_core part of trigger_unit, packer, derandomizer write side, clk_core side of both APB handshakes
+     - 9,831
+   * - clk_bx
+     - 24.9501
+     - chip clock generator
+     - trigger input registers, bunch counter
+     - 17
+   * - clk_ro
+     - 12.4750
+     - serializer PLL
+     - derandomizer read side, readout
+     - 86
+   * - pclk
+     - 50.0
+     - slow control
+     - APB registers, pclk side of both handshakes
+     - 240
+
+Flip-flops are counted on the elaborated RTL at EDGE_FIFO_DEPTH = 6, synchronizers included.
+
+clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge and their trees are balanced against each other, so that the boundary needs few hold buffers.
+
+clk_ro and pclk are asynchronous to every other clock. Every crossing passes through a two-stage synchronizer in the receiving clock, or is a data word that a handshake holds stable while a synchronized request qualifies it. Each crossing is bounded by set_max_delay of one clk_core period (8.3167 ns, and 50 ns in shift) with set_false_path -hold. No clock group is declared, so any path between unrelated clocks that is not in the table below is timed and fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer
+   * - clk_core
+     - clk_ro
+     - derandomizer write pointer, 11-bit Gray code
+     - u_derandomizer.u_write_to_ro
+   * - clk_ro
+     - clk_core
+     - derandomizer read pointer, 11-bit Gray code
+     - u_derandomizer.u_read_to_core
+   * - clk_core, clk_ro
+     - clk_ro, clk_core
+     - each side's derandomizer hold
+     - u_derandomizer.u_hold_to_ro, u_derandomizer.u_hold_to_core
+   * - pclk
+     - clk_core
+     - configuration request toggle, and the 51-bit configuration word that it qualifies
+     - u_apb.u_config_request
+   * - clk_core
+     - pclk
+     - configuration acknowledge
+     - u_apb.u_config_acknowledge
+   * - clk_core
+     - pclk
+     - status request toggle, and the 96-bit status word that it qualifies
+     - u_apb.u_status_request
+   * - pclk
+     - clk_core
+     - status acknowledge
+     - u_apb.u_status_acknowledge
+   * - reset ports
+     - every clock
+     - rst_core_n, rst_ro_n, presetn, and the AND of rst_core_n and rst_ro_n
+     - the four reset_sync instances, u_derandomizer.u_run_core, u_derandomizer.u_run_ro
+
+The derandomizer's words cross in the SRAM array, written on port A in clk_core and read on port B in clk_ro. The macro has no timing arc between its ports, and the pointer synchronizers order the accesses as the interface document states under Requests that meet.
+
+Every clock has a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. Insertion delay, from the clock pin to every flip-flop and macro clock pin, is at most 2.7 ns at every corner and in both modes. Skew within each domain is at most 0.6 ns, apart from the pins of the skew schedule.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``clock_gate`` (sg13g2_slgcp_1) whose test enable is scan_en, so that every gated register shifts in scan. No other gating is inserted by synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Enable
+     - Gates
+   * - channel_capture
+     - each edge FIFO entry
+     - push into that entry
+     - 32 x EDGE_FIFO_DEPTH
+   * - pairing_unit
+     - each channel's pending leading edge
+     - either grant to that channel
+     - 32
+   * - matcher
+     - each accept queue entry
+     - push into that entry
+     - 32
+   * - matcher
+     - current accept (window bounds, stop, wait and age bases)
+     - load of the next accept
+     - 4
+   * - matcher
+     - each output FIFO entry
+     - push into that entry
+     - 16
+   * - packer
+     - each accept queue entry
+     - push into that entry
+     - 8
+   * - apb_regs, pclk
+     - CONTROL, WINDOW and CHANNEL_MASK, one gate each
+     - write access to that register
+     - 3
+   * - apb_regs, pclk
+     - configuration word sent, status copy
+     - handshake idle, status load
+     - 2
+   * - apb_regs, clk_core
+     - clk_core copy of the configuration, status word sent
+     - configuration load, handshake idle
+     - 2
+
+At a depth of 6 there are 291 gates, which clock 7,783 of the 9,831 clk_core flip-flops and 198 of the 240 pclk flip-flops.
+
+Resets
+~~~~~~
+
+All resets are active low and asserted asynchronously. Each ``reset_sync`` follows its input low at once and releases its output at the second rising edge of its clock after the input rises. What each reset does at the ports is given in the interface document under Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizers
+     - Clears
+   * - rst_core_n
+     - u_reset_core (clk_core), u_reset_bx (clk_bx)
+     - every clk_core and clk_bx register that has a reset, including the coarse counters, the clk_core copy of the configuration and the clk_core side of both APB handshakes, and it starts the derandomizer reset
+   * - rst_ro_n
+     - u_reset_ro (clk_ro)
+     - readout, and it starts the derandomizer reset
+   * - presetn
+     - u_reset_apb (pclk)
+     - APB registers and the pclk side of both APB handshakes
+   * - derandomizer reset
+     - u_derandomizer.u_run_core, u_derandomizer.u_run_ro, u_derandomizer.u_hold_to_core, u_derandomizer.u_hold_to_ro
+     - both derandomizer pointers, synchronously, once both sides hold
+
+The derandomizer pointers, all derandomizer synchronizers and the two handshake data words have no reset, so that no reset clears a register that another domain reads. The derandomizer reset is synchronized into each clock on assertion as well as on release, and its steps are given under derandomizer.
+
+A reset must last until every clock that it clears has run three cycles and until every handshake that it starts has settled. The derandomizer handshake takes the longest of the internal steps. Times below are from the assertion, with each synchronizer step counted as three cycles of its clock (two stages and up to one cycle of phase).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derandomizer step
+     - clk_core side
+     - clk_ro side
+   * - the AND of the resets reaches the side's hold
+     - 3 x 8.32 = 24.95 ns
+     - 3 x 12.48 = 37.43 ns
+   * - the side sees the other side's hold
+     - 37.43 + 3 x 8.32 = 62.38 ns
+     - 24.95 + 3 x 12.48 = 62.38 ns
+   * - the pointer is cleared at the next edge
+     - 62.38 + 8.32 = 70.70 ns
+     - 62.38 + 12.48 = 74.85 ns
+
+Both pointers are cleared at most 74.85 ns after the assertion. Each hold also lasts at least one cycle of its clock after the release, so a reset this long leaves both clears done before either side leaves its hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Three cycles of each clock cleared
+     - Handshakes
+     - Need
+   * - rst_core_n
+     - clk_core 24.95 ns, clk_bx 74.85 ns
+     - derandomizer 74.85 ns, status copy taken by pclk after the request drops 3 x 50 = 150 ns
+     - 150 ns
+   * - rst_ro_n
+     - clk_ro 37.43 ns
+     - derandomizer 74.85 ns
+     - 74.85 ns
+   * - presetn
+     - pclk 150 ns
+     - configuration request seen and acknowledged in clk_core 4 x 8.32 = 33.27 ns
+     - 150 ns
+
+The minimum of 250 ns in the interface document exceeds the longest need by 100 ns, so one figure serves each reset alone and all of them together. The clocks must run during the reset, because the derandomizer pointers are cleared only by the handshake.
+
+Scan mode
+~~~~~~~~~
+
+With scan_mode high, every ``reset_sync`` passes its reset input straight to its output, and the derandomizer's two holds and the hold exchange all take the AND of rst_core_n and rst_ro_n directly. The tester then controls every reset from the pins, and the synchronizer flip-flops are only scan cells. scan_mode and scan_en are held low in functional mode, where the constraints set them to 0 by case analysis.
+
+Trigger latency budget
+----------------------
+
+The bound is counted in clk_core edges from the clk_bx edge that captures trg_l1a to the derandomizer write of the first matched word, for an accept whose first match is the oldest word of its bank, with the derandomizer and readout empty and the packer idle. The frame has one header word, so the first matched word follows it by one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - trg_l1a captured in clk_bx
+   * - 1
+     - accept seen in clk_core, window bounds computed
+   * - 2
+     - bounds registered in the matchers, the head word already read is compared
+   * - 3
+     - match registered in the matcher's output FIFO, header written into the derandomizer
+   * - 4
+     - first matched word written into the derandomizer
+
+Edge 4 leaves six of the ten cycles unused. The testbench measures the latency at the ports, since the edges inside are not visible there. The figure is
+
+   L = ceil((t_valid - t_capture - 3 x 12.475 ns) / 8.3167 ns)
+
+where t_capture is the clk_bx edge that samples trg_l1a high and t_valid is the clk_ro edge that transfers the upper half of the first matched word, with ro_ready held high. The 3 clk_ro periods are the readout latency that the interface document states. Only accepts that find the derandomizer and the readout empty are measured, because a word queued ahead of the first match adds its own transfer time.
+
+The header's two halves go out ahead of the first matched word, so L exceeds the edge count above. Counted in clk_ro edges after the header's write, the write pointer passes u_write_to_ro at the first and second edges (the first comes up to one clk_ro period after the write), the header is read at the third, its upper half is driven at the fourth, the two halves are transferred at the fifth and sixth, and the first matched word's upper half is transferred at the seventh. With the header at edge 3 this gives L = ceil(3 + (phase + 3 x 12.475) / 8.3167), at most 9. A write that lands just before a clk_ro edge and is missed by the first synchronizer stage adds one clk_ro period, and L is then 10, which meets the bound with no cycle to spare.
+
+Timing budgets at the slow corner
+---------------------------------
+
+Setup is budgeted at slow_1p08V_125C, with late cell and net delays raised by 5%, early ones lowered by 5%, and a setup uncertainty of 3% of the capturing clock's period. Hold is checked at slow and fast with 50 ps of uncertainty.
+
+SRAM figures
+~~~~~~~~~~~~
+
+The SRAM figures are read from the kit's Liberty views of RM_IHPSG13_2P_512x32_c2_bm_bist at a clock transition of 0.192 ns at slow and 0.112 ns at fast (the fifth index_1 point at each corner), a data transition of 0.0288 ns at slow and 0.0176 ns at fast (the second index_2 point), and for clock to output a load of 5.1 fF (the third index_2 point of the delay table). Each entry is the worse of rise and fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - A_DIN
+     - -0.89
+     - 1.07
+     - 0.41
+   * - A_ADDR, B_ADDR
+     - -0.74
+     - 1.00
+     - 0.42
+   * - A_MEN, B_MEN
+     - 0.30
+     - 0.53
+     - 0.26
+   * - A_WEN
+     - 0.30
+     - 0.52
+     - 0.26
+   * - B_REN
+     - -0.03
+     - 0.56
+     - 0.27
+
+Clock to B_DOUT is 6.62 ns at slow (the larger of rise and fall) and 2.38 ns at fast (the smaller). The fastest launch into an SRAM input is a scan flip-flop (sg13g2_sdfrbpq_1) driving the pin directly, with a clock to output of 0.35 ns at slow and 0.17 ns at fast, at a clock transition of 0.174 ns and a 1 fF load.
+
+An SRAM input holds when its clock pin is early by at least the hold time plus 50 ps less the derated clock to output. For A_DIN this is 1.07 + 0.05 - 0.95 x 0.35 = 0.79 ns at slow and 0.41 + 0.05 - 0.95 x 0.17 = 0.30 ns at fast, and for the address pins 0.72 ns and 0.31 ns. The skew schedule places every SRAM clock pin 0.95 ns early at slow and 0.50 ns early at fast, so that even at the edge of its 150 ps tolerance (0.80 ns and 0.35 ns) the direct paths keep 0.01 to 0.08 ns before the derate of the clock paths that the two ends do not share. Inputs that still miss hold on the routed design get delay cells from the hold budget.
+
+Paths
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Path
+     - Budget
+     - Left for
+   * - L1 port B read into the matcher's read-data register
+     - 8.3167 - 0.2495 - 1.05 x 6.62 = 1.12 ns with nominal clocks, 2.07 ns with B_CLK 0.95 ns early
+     - wire and the register's setup (about 0.3 ns), with the late read-data offset in reserve
+   * - read-data register through the window compare and next pointer to B_MEN and B_ADDR
+     - 8.3167 - 0.2495 - 0.95 - 0.30 = 6.82 ns to B_MEN, 7.86 ns to B_ADDR, 0.4 ns less if the read-data register is scheduled late
+     - about 4 ns of logic and wire, so the loop keeps 2.4 to 2.8 ns
+   * - SRAM input hold
+     - clock pin early by 0.79 ns at slow and 0.30 ns at fast, as derived above
+     - delay cells from the hold budget where the routed design misses
+   * - hit inputs to the capture registers
+     - 8.3167 - 3.3 - 0.2495 = 4.77 ns
+     - input wire and setup, with each register within 150 um of its pins
+   * - readout outputs from ro_data and ro_valid
+     - 12.475 - 5.6 - 0.374 = 6.50 ns
+     - clock to output and wire to the south-east pins
+   * - ro_ready into the derandomizer's B_MEN
+     - 12.475 - 6.875 - 0.374 - 0.95 - 0.30 = 3.98 ns
+     - input wire and the readout's take logic
+   * - trigger inputs into clk_bx
+     - 24.9501 - 11.2 - 0.7485 = 13.00 ns
+     - input wire and setup
+   * - APB inputs and outputs
+     - 50 - 25 - 1.5 = 23.5 ns each way
+     - decode, register setup or clock to output, and wire
+   * - clk_bx to clk_core, setup
+     - 8.3167 - 0.2495 = 8.07 ns, less the skew between the two trees
+     - accept decode, window arithmetic and the event counter
+   * - clk_bx to clk_core, hold
+     - 0.95 x 0.17 - 0.05 = 0.11 ns at fast, against the capture clock's lateness over the launch clock
+     - the trees are balanced to within 0.1 ns, and the 83 clk_core endpoints that still miss get delay cells
+   * - matcher output FIFO to the packer, and its pop back
+     - 8.07 ns
+     - two crossings of about 1,700 um between the west and east channels, and the round-robin
+   * - edge FIFO to the pairing unit, and rec_pop back
+     - 8.07 ns
+     - two crossings of up to half the core width, the FIFO read multiplexer and the round-robin
+
+Port budgets count from the mean clock arrival at the registers, so a register clocked later than the mean loses the difference. The minimum input and output delays are 0 at every port.
+
+Skew schedule
+-------------
+
+Clock pins of the SRAM ports and of the matchers' pointer and read-data registers may be offset from the nominal insertion delay. The SRAM clock pins are early, which removes most hold buffers from the SRAM inputs and adds time to the read path. An offset is made of skipped buffers and wire, so it shrinks to about half at the fast corner, and each pin has its own figure at each corner. Hold budgets use the fast figure. A negative offset is early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Pin
+     - Clock
+     - Slow (ns)
+     - Fast (ns)
+     - Path that needs it
+   * - gen_group[*].u_l1_bank.u_sram.u_macro/A_CLK
+     - clk_core
+     - -0.95
+     - -0.50
+     - hold of A_DIN, A_ADDR, A_MEN and A_WEN from the write stage and write pointer
+   * - gen_group[*].u_l1_bank.u_sram.u_macro/B_CLK
+     - clk_core
+     - -0.95
+     - -0.50
+     - hold of B_ADDR, B_MEN and B_REN from the matcher, and setup of B_DOUT into the read-data register
+   * - u_derandomizer.u_sram*.u_macro/A_CLK
+     - clk_core
+     - -0.95
+     - -0.50
+     - hold of A_DIN, A_ADDR, A_MEN and A_WEN from the packer and the write pointer
+   * - u_derandomizer.u_sram*.u_macro/B_CLK
+     - clk_ro
+     - -0.95
+     - -0.50
+     - hold of B_ADDR, B_MEN and B_REN from the read pointer
+   * - gen_group[*].u_matcher.data_word*, data_addr*, data_valid* (read-data register)
+     - clk_core
+     - 0, late by up to 0.40 if needed
+     - 0, late by up to 0.20 if needed
+     - setup of B_DOUT into the register, only if the routed read path fails with the SRAM offset alone
+   * - gen_group[*].u_matcher.head*, cursor*, fetch_ptr*, streaming*, issue_addr*, issue_valid* (pointer registers)
+     - clk_core
+     - 0
+     - 0
+     - the loop to B_ADDR, which an offset would shorten
+
+The slow figure of the SRAM pins is the middle of the 0.9 to 1.0 ns that SRAM hold needs, and the fast figure is about half of it. With the read path at 2.07 ns for wire and setup, the read-data registers are planned at nominal latency, and the late offset is used only if the routed read path fails. Register patterns match the flip-flops that synthesis names after each register.
+
+Each pin's routed arrival must lie within 150 ps of its planned offset at both corners, as a project script measures. The planned offset plus the tolerance stays under the ceiling of 1.2 ns (1.10 ns for the SRAM pins and 0.55 ns for a late read-data register).
+
+Hold repairs caused by the offsets share one buffer budget with the clk_bx to clk_core boundary and scan shift. The whole budget is under 8% of standard-cell area. The flip-flops alone take at least 10,174 x 48.99 = 498,400 um2 at a depth of 6 (sg13g2_dfrbpq_1, before the scan swap), so 8% is at least 39,900 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repairs for
+     - Endpoints
+     - Share of standard-cell area
+     - Basis
+   * - SRAM inputs
+     - 324 (54 on each macro)
+     - 2.0%
+     - two sg13g2_dlygate4sd3_1 (16.3 um2) on every input would take 10,600 um2, and most inputs need none at the planned offsets
+   * - clk_bx to clk_core boundary
+     - 83
+     - 0.5%
+     - one delay cell on each endpoint
+   * - scan shift
+     - one link for each scan flip-flop
+     - 4.0%
+     - chains stitched by location link flip-flops of nearby clock leaves
+   * - reserve
+     -
+     - 1.5%
+     - port inputs at a minimum input delay of 0 and other misses
+   * - total
+     -
+     - 8.0%
+     - the limit is under 8%
+
+Routed arrivals and the hold buffer area are added to this section once the clock tree is built.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with its long side south. The core area is
+
+   core area = (cell area + 6 x 150,650 um2) / 0.53
+
+where the cell area is that of the synthesized netlist without the buffers that ABC inserted. The core is 2.2 times as wide as it is high, with the width rounded up to the 0.48 um site and the height to the 3.78 um row. The three macro columns need 3 x 685.49 + 2 x 120 = 2,296.5 um. When the formula gives a core narrower than 2,300 um the width is raised to 2,300 um and the height is kept, so the utilization falls below 53%. The die extends 9.60 um beyond the core at the east and west and 7.56 um at the north and south, and carries no power ring. The first synthesis sets the die size and the utilization, and the floorplan step reports them in reports/floorplan.txt of its build.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+The six macros (685.49 x 219.77 um, all signal pins on one long edge, Metal1 to Metal4 blocked) stand in three columns of two. In each column the lower macro is mirrored (MX) so that its pins face north and the upper one is placed R0 so that its pins face south, and the channel between them holds the logic of both macros' ports. No macro is rotated, so their Metal4 supply pins stay vertical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Position
+     - Lower (MX)
+     - Upper (R0)
+     - Channel
+   * - west
+     - flush with the west core edge
+     - gen_group[0].u_l1_bank
+     - gen_group[1].u_l1_bank
+     - matchers 0 and 1, L1 write stages 0 and 1
+   * - middle
+     - centred
+     - gen_group[2].u_l1_bank
+     - gen_group[3].u_l1_bank
+     - matchers 2 and 3, L1 write stages 2 and 3
+   * - east
+     - flush with the east core edge
+     - u_derandomizer.u_sram0
+     - u_derandomizer.u_sram1
+     - packer, derandomizer pointers, readout
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Height (um)
+     - Contents
+   * - north band
+     - at least 60
+     - trigger_unit, apb_regs
+   * - upper macro row
+     - 219.77
+     - L1 banks 1 and 3, derandomizer 1
+   * - channel
+     - at least 150, rounded down to rows
+     - port logic of the column's two macros and their hold buffers
+   * - lower macro row
+     - 219.77
+     - L1 banks 0 and 2, derandomizer 0
+   * - south band
+     - core height less 649.5
+     - channel_capture 0 to 31 in pin order along the edge, the pairing units and coarse counter copies above them, and the readout output stage at the east end
+
+A 10 um halo is kept free of rows around each macro, which leaves 685.49 x 130 = 89,100 um2 of rows in each channel. The first placement shows whether two matchers and their write stages fit there at the placement density. If they do not, the channel grows at the expense of the south band, since the formula fixes the core height.
+
+Each column gap is (core width - 2,056.5) / 2, at least 120 um, and a soft blockage keeps logic out of it from the bottom of the lower macro to the top of the upper one. The gaps carry the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
+
+Pins
+~~~~
+
+Pins are on Metal2, 2.4 um apart, in groups centred where the order file flow/pin_order.txt places them as a fraction of the edge from its west end. No pin is on the east or west edge.
+
+On the south edge, position p (0 to 31 from the west) carries channel c = 8 x (p % 4) + p / 4, so that each group spans the whole edge. Each position's 12 pins are contiguous, in the order hit_lead[c], hit_lead_fine[5c] to hit_lead_fine[5c+4], hit_trail[c], hit_trail_fine[5c] to hit_trail_fine[5c+4] from west to east, and position p is centred at 0.0144 + 0.02875 p of the edge. The 18 readout pins (ro_data[0] to ro_data[15], ro_valid, ro_ready) follow at the east end, centred at 0.965.
+
+.. list-table::
+   :header-rows: 1
+
+   * - North edge, west to east
+     - Centre
+     - Pins
+   * - scan
+     - 0.04
+     - scan_mode, scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]
+   * - APB
+     - 0.25
+     - presetn, pclk, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr
+   * - core and bunch clocks
+     - 0.50
+     - clk_core, clk_bx
+   * - trigger
+     - 0.56
+     - rst_core_n, trg_l1a, trg_bcr, trg_ecr
+   * - readout clock
+     - 0.85
+     - rst_ro_n, clk_ro
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Purpose
+   * - Metal1
+     - horizontal
+     - followpin rails of the standard-cell rows
+   * - Metal5
+     - horizontal
+     - straps across the core and over the macros, crossing the macros' Metal4 pins
+   * - TopMetal1
+     - vertical
+     - straps that are the block's supply pins
+   * - TopMetal2
+     - none
+     - belongs to the chip grid
+
+The macros' supply pins are vertical Metal4 stripes named VDD!, VDDARRAY! and VSS!, and VDDARRAY! is connected to VDD. VSS! and 8 of the 40 VDD! stripes run the full macro height. The other 32 VDD! stripes cover only the 47.0 um next to the pin edge, and the VDDARRAY! stripes the 166.4 um beyond 53.4 um. A Metal5 VDD strap must therefore cross each of these two bands of every macro, which straps of each net at a pitch of 40 um or less do wherever the macro rows fall. Static IR drop is analysed with the block fed only where the chip's TopMetal2 straps cross its TopMetal1 straps, as the integration notes describe.
+
+Scan
+----
+
+Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after the floorplan, and eight chains are stitched by location after global placement. No chain crosses a clock domain, and a register behind a clock gate belongs to the gate's source clock. No chain ends on the first stage of a synchronizer, so that scan_out is never driven by a stage that samples another clock. The chains are shared among the domains by flop count, with at least one chain for each domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops at a depth of 6
+   * - scan_in[0] to scan_in[4], scan_out[0] to scan_out[4]
+     - clk_core
+     - 9,831, about 1,970 a chain
+   * - scan_in[5], scan_out[5]
+     - clk_bx
+     - 17
+   * - scan_in[6], scan_out[6]
+     - clk_ro
+     - 86
+   * - scan_in[7], scan_out[7]
+     - pclk
+     - 240
+
+scan_en selects the scan input of every scan flip-flop and opens every clock gate. scan_mode bypasses the reset synchronizers and the derandomizer's hold synchronizers, as described under Scan mode. In shift both are held high and every clock port runs at 20 MHz, so the longest chain loads in about 1,970 x 50 ns = 98.5 us. The scan ports are timed to half the period of their chain's clock in functional mode and to half the shift period in shift.
