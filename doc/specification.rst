@@ -13,7 +13,7 @@ Constants
      - Value
      - Meaning
    * - EDGE_FIFO_DEPTH
-     - 6
+     - 4
      - records in each channel's edge FIFO (top-level parameter, 2 to 6)
    * - D (DISORDER_CYCLES)
      - 96
@@ -37,7 +37,7 @@ Constants
      - 4
      - words in each matcher's output FIFO
 
-D bounds the time from a hit's leading coarse time to its write into the bank, and so also the disorder between hits. A hit's trailing edge comes at most 16 cycles after its leading edge, or the leading edge is closed at 20 cycles. Its record then waits behind the other records of its channel, at most EDGE_FIFO_DEPTH takes in all (a record that gives two hit words is taken twice), and the round-robin serves each channel within eight cycles. The closing slot adds up to eight more, and the capture, pairing and write stages five. At a depth of 6 this gives 20 + 48 + 8 + 5 = 81 cycles, which D = 96 covers. An assertion in ``l1_buffer`` checks the bound on every write.
+D bounds the time from a hit's leading coarse time to its write into the bank, and so also the disorder between hits. A hit's trailing edge comes at most 16 cycles after its leading edge, or the leading edge is closed at 20 cycles. Its record then waits behind the other records of its channel, at most EDGE_FIFO_DEPTH takes in all (a record that gives two hit words is taken twice), and the round-robin serves each channel within eight cycles. The closing slot adds up to eight more, and the capture, pairing and write stages five. At the chosen depth of 4 this gives 20 + 32 + 8 + 5 = 65 cycles, and at the largest accepted depth of 6 it gives 81, which D = 96 still covers. An assertion in ``l1_buffer`` checks the bound on every write.
 
 Every modular compare is exact because no time compared is more than 2,047 cycles from another. A retained word is at most EVENT_AGE_LIMIT + OFFSET + D + RETIRE_MARGIN = 768 + 1,023 + 96 + 4 = 1,891 cycles old, and a window end is never more than 255 cycles after its stamp.
 
@@ -103,7 +103,9 @@ Port B samples the matcher's next-pointer value at the edge that loads the point
 
 The head is the oldest retained word. It is retired while its coarse time lies before the reference start, (reference - t) read as a signed 12-bit number being positive. The reference start is the window start of the oldest accept that the matcher has not finished, or, with none waiting, now - RETIRE_MARGIN - OFFSET (SLICE_CYCLES in triggerless mode). An accept whose age has reached EVENT_AGE_LIMIT counts as finished for this purpose, and its reference start becomes now - EVENT_AGE_LIMIT - OFFSET. Retirement runs whenever port B reads the head word, which every search does first, and in any cycle in which no search reads, including a search stopped by a full output FIFO.
 
-A search still open when its accept's age reaches EVENT_AGE_LIMIT is abandoned, and its end marker carries the timeout flag. An accept that reaches the front of the queue already that old gets only the end marker.
+A search still open when its accept's age reaches EVENT_AGE_LIMIT is abandoned, and its end marker carries the timeout flag. An accept that reaches the front of the queue already that old gets only the end marker. The aged status of a queued accept is sticky, so that an accept that waits more than 2,048 cycles during a long readout stall is not taken for a young one when its 12-bit age wraps. A search that has found its stop word and waits only for room for its end marker counts as finished, and its marker carries no timeout flag.
+
+Retirement reads the head through port B, so it retires at most one word per cycle. A bank written at one hit per cycle during a long search therefore fills and drops hits, which are counted and flagged.
 
 trigger_unit
 ~~~~~~~~~~~~

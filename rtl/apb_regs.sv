@@ -59,7 +59,8 @@ module apb_regs (
     assign writable = (index == INDEX_CONTROL) | (index == INDEX_WINDOW) | (index == INDEX_MASK);
     assign error = ~mapped | (apb_pwrite & ~writable);
 
-    // the response is registered in the setup phase, because the port budgets leave no time for a decode in the access phase
+    // the response is registered in the setup phase, because the port budgets leave no time for a decode in the
+    // access phase
     assign setup = apb_psel & ~(apb_penable & apb_pready);
     assign write_access = apb_psel & apb_penable & apb_pready & apb_pwrite & writable;
 
@@ -72,8 +73,8 @@ module apb_regs (
     end
 
     // configuration bank
-    // The gates stay open while the synchronized reset is low, so that the registers see clock edges during reset.
-    // A simulator then applies the reset values even when the reset was already low at time zero.
+    // the gates stay open while the synchronized reset is low, so that the registers see clock edges during reset
+    // and a simulator applies the reset values even when the reset was already low at time zero
     logic        control_clk;
     logic        window_clk;
     logic        mask_clk;
@@ -167,7 +168,7 @@ module apb_regs (
     end
 
     // configuration handshake, pclk side
-    // The word sent has no reset: a presetn during a copy then leaves it unchanged while clk_core may load it.
+    // the word sent has no reset, so a presetn during a copy leaves it unchanged while clk_core may load it
     logic        config_request;
     logic        config_acknowledge;
     logic        config_acknowledge_sync;
@@ -192,9 +193,10 @@ module apb_regs (
         end
     end
 
+    // hold the copy while in reset: the receiver may still be loading the previous one
     clock_gate u_gate_config_send (
         .clk(pclk),
-        .enable(config_idle),
+        .enable(config_idle & presetn),
         .scan_en(scan_en),
         .gated_clk(config_send_clk)
     );
@@ -323,7 +325,7 @@ module apb_regs (
 
     clock_gate u_gate_status_send (
         .clk(clk_core),
-        .enable(status_idle),
+        .enable(status_idle & rst_core_n),
         .scan_en(scan_en),
         .gated_clk(status_send_clk)
     );
@@ -371,7 +373,8 @@ module apb_regs (
             events_timed_out <= '0;
             frames_dropped <= '0;
         end else begin
-            {accepts, accepts_dropped, edges_lost_count, hits_dropped_count, events_timed_out, frames_dropped} <= status_send;
+            {accepts, accepts_dropped, edges_lost_count,
+             hits_dropped_count, events_timed_out, frames_dropped} <= status_send;
         end
     end
 

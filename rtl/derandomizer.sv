@@ -19,8 +19,8 @@ module derandomizer (
     endfunction
 
     // derandomizer reset
-    // The raw resets meet only the first stages below, and no register here has an asynchronous reset, so a reset
-    // of one clock never disturbs the other clock's registers. Both sides clear themselves synchronously instead.
+    // the raw resets meet only the first stages below and no register here has an asynchronous reset, so a reset
+    // of one clock never disturbs the other clock's registers; both sides clear themselves synchronously instead
     logic both_run_n;
     logic run_core;
     logic run_ro;

@@ -56,7 +56,7 @@ module packer
     logic                  queue_pop;
 
     // accept queue
-    // An entry stays queued until its trailer is done, so this queue is never emptier than a matcher's own.
+    // an entry stays queued until its trailer is done, so this queue is never emptier than a matcher's own
     logic [TRIGGER_FIFO_DEPTH-1:0][39:0] entries;
 
     for (genvar index = 0; index < TRIGGER_FIFO_DEPTH; index++) begin : gen_entry

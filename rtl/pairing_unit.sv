@@ -163,6 +163,7 @@ module pairing_unit
     logic [1:0]  select_code;
     logic        select_from_pending;
     logic [16:0] select_pending_time;
+    logic [16:0] select_lead_time;
     logic [11:0] select_coarse;
     logic [4:0]  select_lead_fine;
     logic [4:0]  select_trail_fine;
@@ -171,19 +172,19 @@ module pairing_unit
         select_code = '0;
         select_from_pending = 1'b0;
         select_pending_time = '0;
-        select_coarse = '0;
-        select_lead_fine = '0;
+        select_lead_time = '0;
         select_trail_fine = '0;
         for (int channel = 0; channel < 8; channel++) begin
             select_code |= code[channel] & {2{grant_close[channel]}};
             select_from_pending |= pending_valid[channel] & grant_close[channel];
             select_pending_time |= pending_time[channel] & {17{grant_close[channel]}};
-            select_coarse |= record_lead_time[channel][16:5] & {12{grant_close[channel]}};
-            select_lead_fine |= record_lead_time[channel][4:0] & {5{grant_close[channel]}};
+            select_lead_time |= record_lead_time[channel] & {17{grant_close[channel]}};
             select_trail_fine |= record_trail_fine[channel] & {5{grant_close[channel]}};
         end
     end
 
+    assign select_coarse = select_lead_time[16:5];
+    assign select_lead_fine = select_lead_time[4:0];
     assign select_valid = (close_request != 8'd0);
     assign select_channel = encode(grant_close);
 

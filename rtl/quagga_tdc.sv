@@ -1,5 +1,5 @@
 module quagga_tdc #(
-    parameter int EDGE_FIFO_DEPTH = 6
+    parameter int EDGE_FIFO_DEPTH = 4
 ) (
     input  logic         clk_core,
     input  logic         clk_bx,

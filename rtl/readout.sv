@@ -11,8 +11,8 @@ module readout (
 );
 
     // read-ahead word
-    // The word read ahead waits on the derandomizer's read data, which holds until the next read_take. The slot is
-    // refilled only once empty, which still keeps up with two halves per word and keeps ro_ready off the SRAM inputs.
+    // the word read ahead waits on the derandomizer's read data, which holds until the next read_take; the slot is
+    // refilled only once empty, which still keeps up with two halves per word and keeps ro_ready off the SRAM inputs
     logic ahead_valid;
     logic second_half;
     logic load;

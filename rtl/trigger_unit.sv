@@ -22,8 +22,8 @@ module trigger_unit (
 );
 
     // clk_bx input registers and message
-    // The message is formed at the capturing edge itself: bunch, message_l1a and message_ecr stay stable for three
-    // clk_core cycles, and clk_core reads them at the first edge after the toggle changes.
+    // the message is formed at the capturing edge itself, since a second clk_bx stage would cost three clk_core
+    // cycles of trigger latency; bunch, message_l1a and message_ecr then hold until the next clk_bx edge
     logic [11:0] bunch;
     logic        message_l1a;
     logic        message_ecr;
@@ -50,7 +50,7 @@ module trigger_unit (
     end
 
     // toggle detection in clk_core
-    // A timed synchronous path from clk_bx: no synchronizer, since clk_bx edges are clk_core edges.
+    // a timed synchronous path from clk_bx with no synchronizer, since clk_bx edges are clk_core edges
     logic toggle_seen;
     logic message_new;
 
