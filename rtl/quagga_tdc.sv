@@ -215,13 +215,36 @@ module quagga_tdc #(
     end
 
     // loss pulses for the counters
-    logic [6:0] edges_lost_sum;
-    logic [2:0] hits_dropped_sum;
+    // the 64 edge-loss bits are registered and summed over two more stages, which only delays the counter
+    logic [63:0] edges_lost_q;
+    logic [19:0] edges_lost_partial;
+    logic [6:0]  edges_lost_sum;
+    logic [2:0]  hits_dropped_sum;
 
-    always_comb begin
-        edges_lost_sum = '0;
-        for (int c = 0; c < 32; c++) begin
-            edges_lost_sum += {5'd0, edges_lost[2*c+:2]};
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            edges_lost_q <= '0;
+        end else begin
+            edges_lost_q <= edges_lost;
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            edges_lost_partial <= '0;
+        end else begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                edges_lost_partial[5*quarter+:5] <= count_pairs(edges_lost_q[16*quarter+:16]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            edges_lost_sum <= '0;
+        end else begin
+            edges_lost_sum <= {2'd0, edges_lost_partial[4:0]} + {2'd0, edges_lost_partial[9:5]}
+                            + {2'd0, edges_lost_partial[14:10]} + {2'd0, edges_lost_partial[19:15]};
         end
     end
 
@@ -255,7 +278,7 @@ module quagga_tdc #(
         .m_timeout(m_timeout),
         .m_pop(m_pop),
         .hits_dropped(|hit_dropped),
-        .edges_lost(|edges_lost),
+        .edges_lost(|edges_lost_q),
         .accept_dropped(accept_dropped),
         .dr_write(dr_write),
         .dr_data(dr_data),
@@ -326,5 +349,14 @@ module quagga_tdc #(
         .event_timed_out(event_timed_out),
         .frame_dropped(frame_dropped)
     );
+
+    function automatic logic [4:0] count_pairs(input logic [15:0] pairs);
+        logic [4:0] total;
+        total = '0;
+        for (int channel = 0; channel < 8; channel++) begin
+            total += {3'd0, pairs[2*channel+:2]};
+        end
+        return total;
+    endfunction
 
 endmodule
