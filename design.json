@@ -33,9 +33,23 @@
   "bench": {
     "top": "quagga_tdc_tb",
     "files": ["tb/quagga_tdc_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=triggerless",
+      "+test=reset_core",
+      "+test=reset_ro",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=orbit",
+      "+test=overlap",
+      "+test=gap_overflow",
+      "+test=ringing",
+      "+test=group_rate",
+      "+test=review_cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/quagga_tdc_model.py",

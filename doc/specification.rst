@@ -632,7 +632,7 @@ The six macros (685.49 x 219.77 um, all signal pins on one long edge, Metal1 to 
 
 A 10 um halo is kept free of rows around each macro, which leaves 685.49 x 130 = 89,100 um2 of rows in each channel. The first placement shows whether two matchers and their write stages fit there at the placement density. If they do not, the channel grows at the expense of the south band, since the formula fixes the core height.
 
-Each column gap is (core width - 2,056.5) / 2, at least 120 um, and a soft blockage keeps logic out of it from the bottom of the lower macro to the top of the upper one. The gaps carry the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
+Each column gap is (core width - 2,056.5) / 2, at least 120 um, and a placement blockage keeps logic out of it from the bottom of the lower macro to the top of the upper one. The blockage is hard, because with a soft one the repair buffers and the legalizer put cells into the gaps. The gaps carry the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
 
 Pins
 ~~~~

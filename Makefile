@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := quagga_tdc
+THREADS := 4
+
+# a trial depth builds into its own folder
+ifeq ($(EDGE_FIFO_DEPTH),)
+BUILD := build/$(DESIGN)
+else
+BUILD := build/$(DESIGN)_depth$(EDGE_FIFO_DEPTH)
+endif
+
+export BUILD_DIR := $(BUILD)
+export TMPDIR := /tmp
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+SOURCES = design.json $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: FORCE
+FORCE:
+
+# content stamps
+# a stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and not on new dates
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo "EDGE_FIFO_DEPTH=$(EDGE_FIFO_DEPTH)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+.PHONY: synth
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/stamps/synth: $(SOURCES) flow/config.mk flow/synth.tcl flow/synth_keep.tcl FORCE
+	$(stamp)
+
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(THREADS) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/orfs OBJECTS_DIR=$(CURDIR)/$(BUILD)/orfs/objects \
+	LOG_DIR=$(CURDIR)/$(BUILD)/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/reports
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(BUILD)/orfs/1_2_yosys.v $@
+
+# floorplan
+.PHONY: floorplan
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/pin_order.txt constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+# scan replacement and power grid
+.PHONY: scan
+scan: $(BUILD)/3_scan.odb
+
+$(BUILD)/stamps/scan: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl flow/pdn.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
+
+# placement
+.PHONY: place global-place
+place: $(BUILD)/5_dplace.odb
+global-place: $(BUILD)/4_gplace.odb
+
+$(BUILD)/stamps/global_place: $(BUILD)/3_scan.odb flow/setup.tcl flow/global_place.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/4_gplace.odb: $(BUILD)/stamps/global_place
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_gplace.log
+
+$(BUILD)/stamps/detail_place: $(BUILD)/4_gplace.odb flow/setup.tcl flow/detail_place.tcl flow/layout_image.py constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/5_dplace.odb: $(BUILD)/stamps/detail_place
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/5_dplace.log
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/5_dplace.def \
+		-rd png_file=$(BUILD)/reports/5_dplace.png -rd width=1100 -rd height=520
+
+# floorplan and scan check
+CHECK_DB ?= $(BUILD)/5_dplace.odb
+CHECK := CHECK_SYNTH_STAT=$(BUILD)/reports/synth_stat_flat.txt openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(CHECK)
+
+# the check must report every fault that the case plants in a copy of the placed design
+check-floorplan-faults: $(BUILD)/5_dplace.odb
+	FAULT_DB=$(BUILD)/faults.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	! CHECK_DB=$(BUILD)/faults.odb $(CHECK) > $(BUILD)/logs/floorplan_faults.log 2>&1
+	grep -qF "macros: gen_group[0].u_l1_bank.u_sram.u_macro is R0, should be MX" $(BUILD)/logs/floorplan_faults.log
+	grep -q "keep-outs: .* lies in the column gap" $(BUILD)/logs/floorplan_faults.log
+	grep -q "pins: south edge differs from the written order" $(BUILD)/logs/floorplan_faults.log
+	grep -q "routing: VDD has a shape on TopMetal2" $(BUILD)/logs/floorplan_faults.log
+	grep -q "scan: .* is a sg13g2_dfrbpq_1" $(BUILD)/logs/floorplan_faults.log
+	@echo "floorplan check found every planted fault"
+
+# the flow must refuse a constraint that matches nothing
+.PHONY: check-constraint-faults
+check-constraint-faults: $(BUILD)/3_scan.odb
+	$(OPENROAD) tests/cases/constraint_faults.tcl
+
+# continuous integration
+# the flow through global placement, whose checks stop it on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply pin; then legalized and held to the floorplan and scan targets
+.PHONY: ci-place
+ci-place: $(BUILD)/5_dplace.odb
+	CHECK_DB=$(BUILD)/5_dplace.odb $(CHECK)
+
+# clock tree, routing and finishing stages
+-include flow/backend.mk
+
+# project checks that the sign-off command does not make
+.PHONY: model-check xcheck xcheck-faults
+model-check:
+	python3 model/test_model.py
+
+xcheck:
+	scripts/reset_xcheck.sh build/checks/xcheck
+
+# the reset check must fail on a readout whose ro_valid has no reset value
+xcheck-faults:
+	mkdir -p build/checks
+	! scripts/reset_xcheck.sh build/checks/xcheck_fault rtl/readout.sv tests/cases/readout_unreset_valid.sv > build/checks/xcheck_fault.log 2>&1
+	grep -q "^XCHECK FAIL: .* unknown control output" build/checks/xcheck_fault.log
+	@echo "reset check failed on the planted fault, as it must"
+
+# sign-off groups for every landing
+SIGNOFF := signoff run signoff/quagga_tdc.toml
+
+.PHONY: function-checks early ci
+function-checks:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: ci-place
+	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
+
+ci: model-check xcheck xcheck-faults function-checks ci-place check-floorplan-faults check-constraint-faults early

@@ -1,0 +1,870 @@
+  localparam bit [31:0] ALL_CHANNELS = 32'hFFFF_FFFF;
+
+  function automatic bit [31:0] group_channels(int g);
+    return 32'hFF << (8 * g);
+  endfunction
+
+  function automatic int coarse_now();
+    return coarse_of(core_epoch % MAX_EPOCHS, core_edge);
+  endfunction
+
+  // edge at which the coarse count next reaches `phase` modulo 256
+  task automatic wait_slice_phase(int phase);
+    while ((coarse_now() - phase + 4096) % SLICE_CYCLES != 0) @(posedge clk_core);
+  endtask
+
+  // switch the mode just after a slice edge, so that no slice falls while the copy is on its way
+  task automatic switch_triggerless(bit on);
+    real written;
+    wait_slice_phase(4);
+    set_triggerless(on);
+    written = $realtime;
+    if (core_edge_after(written + COPY_NS) >= core_edge - 20 + SLICE_CYCLES)
+      fail("bench: CONTROL write too slow to stay clear of the next slice");
+    #(COPY_NS + 10.0);
+  endtask
+
+  // hits that the model holds for an accept at edge m with the given window
+  function automatic int hits_in_window(int m, int offset, int width);
+    int count;
+    int h;
+    count = 0;
+    for (int e = m - offset; e <= m - offset + width; e++) begin
+      h = bucket[((e % BUCKETS) + BUCKETS) % BUCKETS];
+      while (h >= 0) begin
+        if (hits[h].lead_edge == e && hits[h].epoch == core_epoch) count++;
+        h = hits[h].next;
+      end
+    end
+    return count;
+  endfunction
+
+  // one hit per cycle from one group: channel 8g+i leads at cycles i modulo 8, three cycles wide
+  task automatic saturate_group(int g, int first, int cycles);
+    for (int n = first; n < first + cycles; n++) begin
+      while (n >= core_edge + SCHEDULE_SIZE / 2) @(posedge clk_core);
+      void'(plan_pulse(8 * g + n % 8, n, random_range(0, 31), random_range(80, 110)));
+    end
+  endtask
+
+  // a channel ringing from edge `first`: both strobes every cycle, the trailing one first
+  int ring_leads[$];
+  task automatic ring_channel(int c, int first, int cycles);
+    int trail_fine;
+    ring_leads.delete();
+    for (int i = 0; i <= cycles; i++) begin
+      trail_fine = random_range(0, 29);
+      if (i > 0) void'(plan_edge(c, first + i, 1'b0, trail_fine));
+      if (i < cycles) begin
+        void'(plan_edge(c, first + i, 1'b1, random_range(trail_fine + 1, 31)));
+        ring_leads.push_back(first + i);
+      end
+    end
+  endtask
+
+  // R5: drops inferred from the ringing channel's hits must explain every hit and EDGES_LOST
+  function automatic int check_ringing(int c);
+    int outcome [$];
+    bit lost [$];
+    int h;
+    int pending_pulse;
+    bit lost_flag;
+    int edges;
+    int cycles;
+    int mismatches;
+    int best_edges;
+    cycles = ring_leads.size();
+    foreach (ring_leads[i]) begin
+      h = bucket[ring_leads[i] % BUCKETS];
+      while (h >= 0 && !(hits[h].lead_edge == ring_leads[i] && hits[h].channel == c && hits[h].epoch == core_epoch)) h = hits[h].next;
+      if (h < 0) begin
+        fail($sformatf("bench: ringing lead at edge %0d has no modelled hit", ring_leads[i]));
+        return 0;
+      end
+      if (hits[h].seen > 1) fail($sformatf("ringing hit leading at edge %0d came out %0d times", ring_leads[i], hits[h].seen));
+      if (hits[h].seen == 0) outcome.push_back(0);
+      else if (hits[h].observed == hits[h].tail[0]) outcome.push_back(1);
+      else if (hits[h].observed == code_tail(1)) outcome.push_back(2);
+      else if (hits[h].observed == code_tail(3)) outcome.push_back(3);
+      else begin
+        outcome.push_back(4);
+        fail($sformatf("ringing hit leading at edge %0d has tail 0x%03h", ring_leads[i], hits[h].observed));
+      end
+    end
+    best_edges = -1;
+    for (int last_lost = 0; last_lost < 2; last_lost++) begin
+      lost.delete();
+      for (int i = 0; i < cycles; i++) lost.push_back(outcome[i] == 0);
+      lost.push_back(last_lost[0]);
+      mismatches = 0;
+      pending_pulse = -1;
+      lost_flag = 0;
+      edges = 0;
+      for (int i = 0; i <= cycles; i++) begin
+        if (lost[i]) begin
+          lost_flag = 1;
+          edges += (i == 0 || i == cycles) ? 1 : 2;
+          continue;
+        end
+        if (pending_pulse >= 0 && lost_flag) begin
+          if (outcome[pending_pulse] != 2) mismatches++;
+          pending_pulse = -1;
+        end
+        if (i > 0 && pending_pulse >= 0) begin
+          if (outcome[pending_pulse] != 1) mismatches++;
+          pending_pulse = -1;
+        end
+        if (i < cycles) pending_pulse = i;
+        lost_flag = 0;
+      end
+      if (pending_pulse >= 0 && outcome[pending_pulse] != 3) mismatches++;
+      if (mismatches == 0) best_edges = edges;
+    end
+    if (best_edges < 0) fail($sformatf("hits of ringing channel %0d fit no set of dropped records", c));
+    return best_edges < 0 ? 0 : best_edges;
+  endfunction
+
+  function automatic void standard_traffic(int gap_low, int gap_high);
+    traffic_gaps(ALL_CHANNELS, gap_low, gap_high);
+    width_maximum = 480;
+    traffic_weights(80, 4, 4, 3, 3, 2, 3, 1);
+  endfunction
+
+  task automatic first_frame();
+    int b;
+    int index;
+    b = plan_accept(120);
+    wait_accept(b, index);
+    drain(40000.0);
+  endtask
+
+  // accepts at random clk_bx spacing last_edge edge `last_edge`
+  task automatic accepts_until(int last_edge, int spacing_low, int spacing_high);
+    int b;
+    int index;
+    while (core_edge + 3 * spacing_high + 6 < last_edge) begin
+      b = plan_accept(random_range(spacing_low, spacing_high));
+      wait_accept(b, index);
+    end
+  endtask
+
+  // 1: sustained readout rate, then the latency of isolated accepts
+  task automatic test_workload();
+    int b;
+    int index;
+    int first_word;
+    int last_word;
+    int worst;
+    int cycles;
+    int lead_edge;
+    int qualified;
+    real latency;
+    real rate;
+    start_run();
+    junk_fine = 0;
+    traffic_gaps(ALL_CHANNELS, 20, 60);
+    width_maximum = 400;
+    traffic_weights(92, 2, 2, 1, 1, 1, 1, 0);
+    ready_mode = 1;
+    traffic_start(ALL_CHANNELS);
+    check_register_map();
+    wait_core(400);
+    first_frame();
+
+    first_word = word_times.size();
+    for (int i = 0; i < 10; i++) begin
+      b = plan_accept(12);
+      wait_accept(b, index);
+    end
+    for (int i = 0; i < 60; i++) begin
+      b = plan_accept(random_range(35, 45));
+      wait_accept(b, index);
+    end
+    last_word = word_times.size() - 1;
+    rate = words_per_us(first_word + 150, last_word);
+    note($sformatf("readout measured over words %0d to %0d", first_word + 150, last_word));
+    $display("FIGURE ro_mwords_per_s %0.4f", rate);
+    if (rate < 40.08) fail($sformatf("readout rate %0.4f M words/s with words waiting", rate));
+    traffic_stop(ALL_CHANNELS);
+    drain(60000.0);
+
+    worst = 0;
+    qualified = 0;
+    for (int i = 0; i < 12; i++) begin
+      b = current_bx() + 150;
+      for (int p = 0; p < 1 + i % 5; p++) begin
+        lead_edge = 3 * b - 295 + random_range(0, 50);
+        void'(plan_pulse(random_range(0, 31), lead_edge, random_range(0, 31), random_range(1, 400)));
+      end
+      plan_trigger(b, 1'b1, 1'b0, 1'b0);
+      wait_accept(b, index);
+      wait_received(index, 20000.0);
+      drain(40000.0);
+      if (accepts[index].words > 2) begin
+        latency = (accepts[index].first_hit_launch - accepts[index].capture_time - READOUT_LATENCY_NS) / core_period;
+        cycles = $rtoi($ceil(latency - 1.0e-6));
+        qualified++;
+        if (cycles > worst) worst = cycles;
+      end
+    end
+    if (qualified < 10) fail("too few isolated accepts had hits");
+    $display("FIGURE l1a_latency_cycles %0d", worst);
+    if (worst > 10) fail($sformatf("level-1 accept latency %0d clk_core cycles", worst));
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 2: triggerless slices tile time, every hit once; CHANNEL_MASK and ignored trg_l1a on the way
+  task automatic test_triggerless();
+    int first_slice;
+    int last_slice;
+    int b;
+    start_run();
+    standard_traffic(80, 160);
+    traffic_start(ALL_CHANNELS);
+    wait_core(400);
+    first_frame();
+    switch_triggerless(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      plan_trigger(current_bx() + random_range(20, 60), 1'b1, 1'b0, 1'b0);
+      wait_core(random_range(200, 400));
+    end
+    set_mask(~(32'h1 << 5 | 32'h1 << 20));
+    wait_core(random_range(300, 500));
+    plan_trigger(current_bx() + 40, 1'b0, 1'b1, 1'b0);
+    set_mask(ALL_CHANNELS);
+    wait_core(1500);
+    switch_triggerless(1'b0);
+    b = plan_accept(100);
+    wait_core(400);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    first_slice = -1;
+    last_slice = -1;
+    foreach (accepts[i]) if (accepts[i].slice) begin
+      if (first_slice < 0) first_slice = accepts[i].capture_edge;
+      last_slice = accepts[i].capture_edge;
+    end
+    if (first_slice < 0 || last_slice - first_slice < 8 * SLICE_CYCLES) fail("too few triggerless slices");
+    else check_exactly_once(first_slice - SLICE_CYCLES, last_slice - 1);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 3: rst_core_n alone in mid-frame and mid-transfer; a strobe and an accept in the first cycle after it
+  task automatic test_reset_core();
+    int b;
+    int index;
+    int first_hit;
+    int covering;
+    start_run();
+    set_window(250, 40);
+    standard_traffic(25, 70);
+    traffic_start(ALL_CHANNELS & ~32'h1);
+    wait_core(500);
+    first_frame();
+    accepts_until(core_edge + 1500, 20, 50);
+    while (parse_state != 1 || ro_valid !== 1'b1) @(posedge clk_ro);
+    repeat (random_range(0, 3)) @(posedge clk_ro);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    plan_trigger(current_bx() + 3, 1'b1, 1'b0, 1'b0);
+    #(400.0);
+    release_resets(1'b1, 1'b0, 1'b0);
+    first_hit = core_first_edge;
+    void'(plan_pulse(0, first_hit, random_range(0, 31), random_range(40, 300)));
+    plan_trigger(bx_first_edge, 1'b1, 1'b1, 1'b0);
+    wait_accept(bx_first_edge, index);
+    covering = (first_hit + 230) / 3;
+    plan_trigger(covering, 1'b1, 1'b0, 1'b0);
+    wait_accept(covering, index);
+    accepts_until(core_edge + 1200, 20, 50);
+
+    // a second reset a few cycles after an accept, while its frame is being written
+    b = plan_accept(10);
+    wait_accept(b, index);
+    wait_core(random_range(3, 12));
+    pulse_resets(1'b1, 1'b0, 1'b0, 300.0);
+    plan_trigger(bx_first_edge, 1'b1, 1'b1, 1'b0);
+    accepts_until(core_edge + 1500, 20, 50);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    first_hit_seen(first_hit, 1);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  function automatic void first_hit_seen(int lead_edge, int epoch);
+    bit found;
+    found = 0;
+    foreach (hits[i]) if (hits[i].channel == 0 && hits[i].lead_edge == lead_edge && hits[i].epoch == epoch) found = hits[i].seen > 0;
+    if (!found) fail($sformatf("the strobe of the first cycle after rst_core_n (edge %0d) never came out", lead_edge));
+  endfunction
+
+  // 4: rst_ro_n alone; frames previous and after intact, the dropped ones counted and flagged
+  task automatic test_reset_ro();
+    int b;
+    int index;
+    int trailers_before;
+    int dropped_before;
+    counters_t value;
+    int first_ready;
+    start_run();
+    standard_traffic(25, 70);
+    traffic_start(ALL_CHANNELS);
+    allowed_errors = 5'b10000;
+    wait_core(500);
+    first_frame();
+    accepts_until(core_edge + 1500, 20, 50);
+
+    // reset while a frame is on the wire, an accept during it, ro_ready raised in the first cycle after it
+    while (parse_state != 1 || ro_valid !== 1'b1) @(posedge clk_ro);
+    trailers_before = trailer_errors.size();
+    assert_resets(1'b0, 1'b1, 1'b0);
+    ready_mode = 0;
+    #(200.0);
+    b = plan_accept(3);
+    wait_accept(b, index);
+    #(800.0);
+    release_resets(1'b0, 1'b1, 1'b0);
+    first_ready = ro_edge_after(ro_reset_end) + 2;
+    while (ro_edge < first_ready - 1) @(posedge clk_ro);
+    ready_mode = 1;
+    accepts_until(core_edge + 1500, 20, 50);
+    drain(40000.0);
+    read_counters(value);
+    if (value.frames_dropped < 1) fail("FRAMES_DROPPED did not count the frame of the accept during rst_ro_n");
+    check_first_trailer(trailers_before, value.frames_dropped > 0);
+    dropped_before = value.frames_dropped;
+
+    // a short reset with a backlog in the derandomizer
+    ready_mode = 0;
+    accepts_until(core_edge + 1200, 15, 30);
+    ready_mode = 1;
+    wait_core(random_range(30, 200));
+    trailers_before = trailer_errors.size();
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
+    accepts_until(core_edge + 1500, 20, 50);
+    traffic_stop(ALL_CHANNELS);
+    drain(60000.0);
+    read_counters(value);
+    check_first_trailer(trailers_before, value.frames_dropped > dropped_before);
+    if (value.frames_dropped > skipped_accepts(core_epoch, 0.0, 1.0e18))
+      fail($sformatf("FRAMES_DROPPED %0d exceeds the %0d frames lost", value.frames_dropped, skipped_accepts(core_epoch, 0.0, 1.0e18)));
+    for (int i = 0; i < trailer_errors.size(); i++)
+      if (trailer_errors[i][4] && !first_after_reset(i)) fail($sformatf("trailer %0d carries bit 19 but follows no reset", i));
+    check_counters(0, 0, 0, 0, value.frames_dropped);
+  endtask
+
+  int reset_trailer_marks[$];
+  function automatic void check_first_trailer(int index, bit dropped);
+    reset_trailer_marks.push_back(index);
+    if (index >= trailer_errors.size()) fail("no frame after the reset");
+    else if (trailer_errors[index][4] != dropped)
+      fail($sformatf("first trailer after the reset has bit 19 = %0b, frames dropped: %0b", trailer_errors[index][4], dropped));
+  endfunction
+
+  function automatic bit first_after_reset(int index);
+    foreach (reset_trailer_marks[i]) if (reset_trailer_marks[i] == index) return 1;
+    return 0;
+  endfunction
+
+  // 5: presetn alone; configuration back to its reset values, traffic otherwise undisturbed
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit error;
+    int b;
+    int index;
+    start_run();
+    check_register_map();
+    set_window(150, 30);
+    set_mask(~(32'h1 << 3 | 32'h1 << 17));
+    standard_traffic(25, 70);
+    traffic_start(ALL_CHANNELS);
+    #(COPY_NS);
+    first_frame();
+    accepts_until(core_edge + 1500, 20, 50);
+
+    // an access during the reset finds apb_pready low and changes nothing
+    assert_resets(1'b0, 1'b0, 1'b1);
+    @(posedge pclk);
+    #5.0;
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDRESS_WINDOW;
+    apb_pwdata = 32'h0011_0022;
+    @(posedge pclk);
+    #5.0;
+    apb_penable = 1'b1;
+    #40.0;
+    if (apb_pready !== 1'b0) fail("apb_pready is not low during presetn");
+    @(posedge pclk);
+    #5.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    accepts_until(core_edge + 60, 10, 15);
+    #(300.0);
+    release_resets(1'b0, 1'b0, 1'b1);
+    while (apb_edge < apb_first_edge - 2) @(posedge pclk);
+    apb_check(ADDRESS_WINDOW);
+    apb_check(ADDRESS_MASK);
+    apb_check(ADDRESS_CONTROL);
+    accepts_until(core_edge + 600, 20, 50);
+    #(COPY_NS);
+    accepts_until(core_edge + 1000, 20, 50);
+    set_window(200, 50);
+    apb_check(ADDRESS_WINDOW);
+    accepts_until(core_edge + 1500, 20, 50);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    check_channel_seen(3);
+    check_channel_seen(17);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  function automatic void check_channel_seen(int c);
+    int count;
+    count = 0;
+    foreach (hits[i]) if (hits[i].channel == c && hits[i].seen > 0) count++;
+    if (count == 0) fail($sformatf("no hit of channel %0d came out after presetn enabled it again", c));
+  endfunction
+
+  // 6: every reset at its minimum length, alone and together, swept over the clock crossings
+  task automatic test_reset_sweep();
+    int b;
+    int index;
+    int frames_lost;
+    counters_t value;
+    start_run();
+    set_window(random_range(100, 400), random_range(10, 100));
+    set_mask(ALL_CHANNELS);
+    index = random_range(30, 60);
+    standard_traffic(index, index + random_range(20, 80));
+    traffic_start(ALL_CHANNELS);
+    #(COPY_NS);
+    first_frame();
+    accepts_until(core_edge + random_range(300, 1500), 40, 90);
+    allowed_errors = 5'b10000;
+
+    // derandomizer word transfer, from the packer's write to ro_valid
+    for (int k = 0; k < 8; k++) begin
+      drain(40000.0);
+      b = plan_accept(3);
+      wait_accept(b, index);
+      #(3.0 * core_period + k * RO_PERIOD_NS + random_range(0, 12000) / 1000.0);
+      pulse_resets(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
+      b = plan_accept(random_range(3, 30));
+      wait_accept(b, index);
+    end
+    drain(40000.0);
+    read_counters(value);
+    frames_lost = skipped_accepts(core_epoch, 0.0, 1.0e18);
+    if (value.frames_dropped > frames_lost) fail($sformatf("FRAMES_DROPPED %0d exceeds the %0d frames lost", value.frames_dropped, frames_lost));
+
+    for (int k = 0; k < 8; k++) begin
+      drain(40000.0);
+      b = plan_accept(3);
+      wait_accept(b, index);
+      #(3.0 * core_period + k * RO_PERIOD_NS + random_range(0, 12000) / 1000.0);
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+      if (k % 2 == 0) plan_trigger(bx_first_edge, 1'b1, 1'b1, 1'b0);
+      else plan_trigger(bx_first_edge + random_range(0, 40), 1'b1, 1'b0, 1'b0);
+      b = plan_accept(random_range(40, 120));
+      wait_accept(b, index);
+    end
+
+    // APB configuration copy, reset on either side
+    for (int k = 0; k < 8; k++) begin
+      drain(40000.0);
+      set_window(random_range(60, 500), random_range(5, 120));
+      #(k * APB_PERIOD_NS + random_range(0, 49000) / 1000.0);
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_MIN_NS);
+      b = plan_accept(random_range(3, 40));
+      wait_accept(b, index);
+      #(COPY_NS);
+      b = plan_accept(random_range(3, 10));
+      wait_accept(b, index);
+    end
+    for (int k = 0; k < 8; k++) begin
+      drain(40000.0);
+      set_window(random_range(60, 500), random_range(5, 120));
+      #(k * APB_PERIOD_NS / 4.0 + random_range(0, 12000) / 1000.0);
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+      b = plan_accept(random_range(20, 40));
+      wait_accept(b, index);
+      #(COPY_NS);
+      b = plan_accept(random_range(3, 10));
+      wait_accept(b, index);
+    end
+
+    // all three together, from traffic
+    for (int k = 0; k < 3; k++) begin
+      accepts_until(core_edge + random_range(200, 800), 40, 90);
+      wait_core(random_range(0, 20));
+      pulse_resets(1'b1, 1'b1, 1'b1, RESET_MIN_NS);
+      set_window(random_range(60, 500), random_range(5, 120));
+      accepts_until(core_edge + random_range(300, 600), 40, 90);
+    end
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 7: R1, trg_bcr every orbit with pulses and windows across it
+  task automatic test_orbit();
+    int orbit_start;
+    int b;
+    int index;
+    int bcr_edge;
+    start_run();
+    standard_traffic(40, 120);
+    traffic_start(ALL_CHANNELS);
+    wait_core(400);
+    first_frame();
+    orbit_start = current_bx() + 20;
+    plan_trigger(orbit_start, 1'b0, 1'b1, 1'b0);
+    for (int orbit = 1; orbit <= 2; orbit++) begin
+      bcr_edge = orbit_start + 3564 * orbit;
+      accepts_until(3 * bcr_edge - 700, 60, 120);
+      plan_trigger(bcr_edge, 1'b1, 1'b1, 1'b0);
+      plan_trigger(bcr_edge - 1, 1'b1, 1'b0, 1'b0);
+      plan_trigger(bcr_edge + 1, 1'b1, 1'b0, 1'b0);
+      plan_trigger(bcr_edge + 90, 1'b1, 1'b0, orbit == 2);
+      if (orbit == 1) plan_trigger(bcr_edge + 95, 1'b0, 1'b0, 1'b1);
+      plan_trigger(bcr_edge + 100, 1'b1, 1'b0, 1'b0);
+      wait_accept(bcr_edge + 100, index);
+    end
+    accepts_until(core_edge + 600, 30, 60);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 8: R2, overlapping windows of back-to-back accepts, and pulses written out of leading order
+  task automatic test_overlap();
+    int b;
+    int index;
+    int lead_edge;
+    int offset;
+    int width;
+    int spaced;
+    start_run();
+    standard_traffic(20, 50);
+    traffic_start(ALL_CHANNELS & ~32'h0000_0300);
+    wait_core(400);
+    first_frame();
+    for (int round = 0; round < 3; round++) begin
+      case (round)
+        0: begin offset = 300; width = 120; spaced = 4; end
+        1: begin offset = 20; width = 200; spaced = 2; end
+        default: begin offset = 1000; width = 60; spaced = 4; end
+      endcase
+      set_window(offset, width);
+      #(COPY_NS);
+      wait_core(offset + 100);
+      for (int i = 0; i < 4; i++) begin
+        b = current_bx() + (offset + 60) / 3;
+        lead_edge = 3 * b - offset + random_range(2, width - 20);
+        void'(plan_pulse(8, lead_edge, random_range(0, 31), random_range(460, 500)));
+        void'(plan_pulse(9, lead_edge + random_range(1, 3), random_range(0, 31), random_range(1, 20)));
+        for (int j = 0; j < spaced; j++) plan_trigger(b + 5 * j, 1'b1, 1'b0, 1'b0);
+        for (int j = 1; j <= (round == 1 ? 0 : 3); j++) plan_trigger(b + 5 * (spaced - 1) + j, 1'b1, 1'b0, 1'b0);
+        wait_accept(b + 5 * (spaced - 1) + (round == 1 ? 0 : 3), index);
+        drain(40000.0);
+      end
+    end
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 9: R3, a 100 us gap between accepts, then a bank filled to overflow in each mode
+  task automatic test_gap_overflow();
+    int b;
+    int index;
+    int first;
+    int start_edge;
+    int missing;
+    counters_t value;
+    counters_t previous;
+    start_run();
+    standard_traffic(40, 80);
+    traffic_start(ALL_CHANNELS);
+    wait_core(400);
+    first_frame();
+    #(100000.0);
+    accepts_until(core_edge + 1200, 40, 100);
+    drain(40000.0);
+
+    // triggered: a 1,023-cycle offset keeps more than 512 words in bank 0; windows tile the burst
+    set_window(1023, 254);
+    traffic_stop(group_channels(0));
+    #(COPY_NS + 100.0);
+    droppable_groups = 4'b0001;
+    allowed_errors = 5'b00010;
+    start_edge = core_edge + 20;
+    first = (start_edge + 1020) / 3;
+    for (int k = 0; k < 5; k++) plan_trigger(first + 85 * k, 1'b1, 1'b0, 1'b0);
+    saturate_group(0, start_edge, 900);
+    wait_accept(first + 85 * 4, index);
+    droppable_groups = 4'b0000;
+    drain(40000.0);
+    missing = 0;
+    foreach (hits[i])
+      if (hits[i].droppable && hits[i].epoch == core_epoch && hits[i].lead_edge >= start_edge - 5 && hits[i].lead_edge <= start_edge + 905) begin
+        if (hits[i].seen == 0) missing++;
+        if (hits[i].seen > 1) fail($sformatf("hit leading at edge %0d came out %0d times", hits[i].lead_edge, hits[i].seen));
+      end
+    #(COPY_NS);
+    read_counters(previous);
+    note($sformatf("triggered overflow: %0d hits of bank 0 dropped", missing));
+    if (missing == 0) fail("bank 0 did not overflow");
+    expect_counter("HITS_DROPPED", previous.hits_dropped, missing);
+    if (trailers_with_error(16, 0.0) == 0) fail("no trailer flagged the hits dropped at the full bank");
+
+    // triggerless: a stalled readout holds the searches, so the bank fills again
+    set_window(300, 60);
+    traffic_gaps(ALL_CHANNELS, 150, 300);
+    #(COPY_NS);
+    switch_triggerless(1'b1);
+    allowed_errors = 5'b01011;
+    droppable_groups = 4'b0001;
+    miss_from = $realtime;
+    miss_until = 1.0e18;
+    ready_mode = 0;
+    start_edge = core_edge + 20;
+    saturate_group(0, start_edge, 1200);
+    wait_until_core_edge(start_edge + 2400);
+    ready_mode = 1;
+    wait_core(1500);
+    miss_until = $realtime;
+    wait_core(2000);
+    droppable_groups = 4'b0000;
+    switch_triggerless(1'b0);
+    traffic_stop(ALL_CHANNELS);
+    drain(80000.0);
+    foreach (hits[i]) if (hits[i].epoch == core_epoch && hits[i].seen > 1)
+      fail($sformatf("hit of channel %0d leading at edge %0d came out %0d times", hits[i].channel, hits[i].lead_edge, hits[i].seen));
+    read_counters(value);
+    note($sformatf("triggerless overflow: %0d hits dropped, %0d frames at the age limit, %0d slices dropped", value.hits_dropped - previous.hits_dropped,
+                   frames_with_error(15, core_epoch), skipped_accepts(core_epoch, 0.0, 1.0e18)));
+    if (value.hits_dropped <= previous.hits_dropped) fail("bank 0 did not overflow in triggerless mode");
+    expect_counter("ACCEPTS_DROPPED", value.accepts_dropped, skipped_accepts(core_epoch, 0.0, 1.0e18));
+    expect_counter("EVENTS_TIMED_OUT", value.events_timed_out, frames_with_error(15, core_epoch));
+    expect_counter("ACCEPTS", value.accepts, int'(accepts_in_epoch) - value.accepts_dropped);
+    expect_counter("EDGES_LOST", value.edges_lost, 0);
+    expect_counter("FRAMES_DROPPED", value.frames_dropped, 0);
+  endtask
+
+  // 10: R5, one channel rings past its edge FIFO; every hit out is exact or flagged, the others untouched
+  task automatic test_ringing();
+    int start_edge;
+    int edges_lost;
+    int b;
+    int index;
+    counters_t value;
+    start_run();
+    standard_traffic(100, 200);
+    traffic_start(ALL_CHANNELS & ~(32'h1 << 9));
+    wait_core(400);
+    first_frame();
+    switch_triggerless(1'b1);
+    allowed_errors = 5'b00100;
+    loose_channels = 32'h1 << 9;
+    traffic_gaps(group_channels(1), 12, 30);
+    start_edge = core_edge + 40;
+    ring_channel(9, start_edge, 300);
+    wait_until_core_edge(start_edge + 300);
+    traffic_gaps(group_channels(1), 100, 200);
+    wait_until_core_edge(start_edge + 1200);
+    switch_triggerless(1'b0);
+    drain(60000.0);
+    edges_lost = check_ringing(9);
+    note($sformatf("ringing channel: %0d edges lost, every hit explained", edges_lost));
+    read_counters(value);
+    if (edges_lost == 0) fail("the ringing channel lost no edge");
+    expect_counter("EDGES_LOST", value.edges_lost, edges_lost);
+    if (trailers_with_error(17, 0.0) == 0) fail("no trailer flagged the lost edges");
+
+    // triggered: windows over a second burst
+    traffic_gaps(group_channels(1), 12, 30);
+    start_edge = core_edge + 400;
+    ring_channel(9, start_edge, 200);
+    for (int k = 0; k < 6; k++) plan_trigger((start_edge + 300 + 40 * k) / 3, 1'b1, 1'b0, 1'b0);
+    wait_core(1200);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    foreach (hits[i]) if (hits[i].loose && hits[i].seen > 6) fail("a ringing hit came out more often than windows hold it");
+    read_counters(value);
+    if (value.edges_lost <= edges_lost) fail("the second ringing burst lost no edge");
+    expect_counter("HITS_DROPPED", value.hits_dropped, 0);
+    expect_counter("ACCEPTS", value.accepts, int'(accepts_in_epoch));
+  endtask
+
+  // 11: R6, one group at one hit per cycle for 1,000 cycles, nothing lost. A search holds the bank's
+  // retirement for its window plus D cycles while hits keep coming, so one window lies inside the burst
+  // and one after it; the counters show that no edge or hit was dropped anywhere in the burst.
+  task automatic test_group_rate();
+    int start_edge;
+    int index;
+    int in_windows;
+    start_run();
+    standard_traffic(300, 600);
+    traffic_start(ALL_CHANNELS & ~group_channels(2));
+    wait_core(400);
+    first_frame();
+    set_window(250, 100);
+    #(COPY_NS);
+    start_edge = core_edge + 30;
+    plan_trigger((start_edge + 600) / 3, 1'b1, 1'b0, 1'b0);
+    plan_trigger((start_edge + 1152) / 3, 1'b1, 1'b0, 1'b0);
+    saturate_group(2, start_edge, 1000);
+    wait_accept((start_edge + 1152) / 3, index);
+    traffic_stop(ALL_CHANNELS);
+    drain(60000.0);
+    in_windows = 0;
+    foreach (hits[i]) if (hits[i].channel / 8 == 2 && hits[i].seen > 0) in_windows++;
+    if (in_windows < 190) fail($sformatf("only %0d hits of the saturated group came out in windows", in_windows));
+    check_counters(0, 0, 0, 0, 0);
+  endtask
+
+  // 12: the second plan review's cases
+  task automatic test_review_cases();
+    int b;
+    int m;
+    int index;
+    int words;
+    int target;
+    int stall_start;
+    int index_a;
+    int index_b;
+    int dropped;
+    counters_t value;
+    start_run();
+
+    // (d) the stamp against the capturing clk_bx edge: only the strobe sampled at that edge lies in [S, S]
+    set_window(0, 0);
+    #(COPY_NS);
+    b = current_bx() + 20;
+    m = 3 * b;
+    void'(plan_pulse(0, m - 1, 31, 40));
+    void'(plan_pulse(1, m, 0, 40));
+    void'(plan_pulse(2, m, 31, 40));
+    void'(plan_pulse(3, m + 1, 0, 40));
+    plan_trigger(b, 1'b1, 1'b0, 1'b0);
+    wait_accept(b, index);
+    wait_received(index, 10000.0);
+    if (accepts[index].words != 4) fail($sformatf("window [S, S] held %0d hit words, expected 2", accepts[index].words - 2));
+    set_window(10, 5);
+    #(COPY_NS);
+    b = current_bx() + 20;
+    m = 3 * b;
+    void'(plan_pulse(4, m - 11, random_range(0, 31), 40));
+    void'(plan_pulse(5, m - 10, 0, 40));
+    void'(plan_pulse(6, m - 5, 31, 40));
+    void'(plan_pulse(7, m - 4, random_range(0, 31), 40));
+    plan_trigger(b, 1'b1, 1'b0, 1'b0);
+    wait_accept(b, index);
+    wait_received(index, 10000.0);
+    if (accepts[index].words != 4) fail($sformatf("window [S-10, S-5] held %0d hit words, expected 2", accepts[index].words - 2));
+
+    // (a) a group rings so that trailing edges find full FIFOs; matching stays exact for 4,096 cycles after
+    set_window(300, 60);
+    #(COPY_NS);
+    standard_traffic(40, 60);
+    traffic_start(ALL_CHANNELS);
+    wait_core(400);
+    accepts_until(core_edge + 600, 35, 50);
+    traffic_stop(group_channels(3));
+    loose_channels = group_channels(3);
+    allowed_errors = 5'b00100;
+    m = core_edge + 10;
+    for (int c = 24; c < 32; c++) ring_channel(c, m, 40);
+    b = (m + 280) / 3;
+    plan_trigger(b, 1'b1, 1'b0, 1'b0);
+    wait_until_core_edge(m + 70);
+    loose_channels = 0;
+    traffic_start(group_channels(3));
+    accepts_until(core_edge + 4500, 35, 50);
+    drain(40000.0);
+    read_counters(value);
+    note($sformatf("ringing group: %0d edges lost", value.edges_lost));
+    if (value.edges_lost == 0) fail("the ringing group lost no edge");
+    if (trailers_with_error(17, 0.0) == 0) fail("no trailer flagged the lost edges");
+    allowed_errors = 5'b00000;
+
+    // (b) readout stalled for 3,000 cycles while accepts keep coming
+    accepts_until(core_edge + 300, 35, 50);
+    allowed_errors = 5'b01001;
+    miss_from = $realtime;
+    miss_until = 1.0e18;
+    ready_mode = 0;
+    stall_start = core_edge;
+    accepts_until(stall_start + 3000, 12, 20);
+    ready_mode = 1;
+    accepts_until(core_edge + 3600, 80, 120);
+    miss_until = $realtime;
+    accepts_until(core_edge + 2000, 35, 50);
+    drain(80000.0);
+    dropped = skipped_accepts(core_epoch, 0.0, 1.0e18);
+    note($sformatf("stalled readout: %0d accepts dropped, %0d frames ended at the age limit", dropped, frames_with_error(15, core_epoch)));
+    if (frames_with_error(15, core_epoch) == 0) fail("no frame of the stalled readout reached the age limit");
+    if (dropped == 0) fail("no accept of the stalled readout found the trigger FIFO full");
+    if (trailers_with_error(18, 0.0) == 0) fail("no trailer flagged the dropped accepts");
+    read_counters(value);
+    expect_counter("ACCEPTS_DROPPED", value.accepts_dropped, dropped);
+    expect_counter("EVENTS_TIMED_OUT", value.events_timed_out, frames_with_error(15, core_epoch));
+    allowed_errors = 5'b00000;
+    miss_from = 1.0e18;
+    miss_until = -1.0;
+
+    // (c) the derandomizer full; two accepts one clk_bx cycle apart, the second waiting, both complete
+    ready_mode = 0;
+    wait_core(20);
+    words = 0;
+    while (words < 1024 + 24) begin
+      b = plan_accept(33);
+      wait_accept(b, index);
+      words += hits_in_window(accepts[index].capture_edge, 300, 60) + 2;
+    end
+    b = plan_accept(2);
+    plan_trigger(b + 1, 1'b1, 1'b0, 1'b0);
+    wait_accept(b, index_a);
+    wait_accept(b + 1, index_b);
+    wait_core(30);
+    ready_mode = 1;
+    traffic_stop(ALL_CHANNELS);
+    drain(80000.0);
+    if (accepts[index_b].words < 3) fail("the waiting accept's window held no hit");
+    note($sformatf("full derandomizer: the first of the two accepts was received %0.1f us after its capture", (accepts[index_a].receive_time - accepts[index_a].capture_time) / 1000.0));
+    if (accepts[index_a].receive_time - accepts[index_a].capture_time < 1000 * 2 * RO_PERIOD_NS)
+      fail("the derandomizer was not full when the two accepts came");
+    check_counters(dropped, value.edges_lost, 0, value.events_timed_out, 0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": begin run_limit_ns = 250000.0; end
+      "overlap": begin run_limit_ns = 300000.0; end
+      "review_cases": begin run_limit_ns = 300000.0; end
+      "triggerless": begin run_limit_ns = 150000.0; end
+      "orbit": begin run_limit_ns = 400000.0; end
+      "gap_overflow": begin run_limit_ns = 300000.0; end
+      default: begin run_limit_ns = 200000.0; end
+    endcase
+    fork
+      watchdog_process();
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "triggerless": test_triggerless();
+      "reset_core": test_reset_core();
+      "reset_ro": test_reset_ro();
+      "reset_apb": test_reset_apb();
+      "reset_sweep": test_reset_sweep();
+      "orbit": test_orbit();
+      "overlap": test_overlap();
+      "gap_overflow": test_gap_overflow();
+      "ringing": test_ringing();
+      "group_rate": test_group_rate();
+      "review_cases": test_review_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
