@@ -138,7 +138,7 @@ SIGNOFF := signoff run signoff/quagga_tdc.toml
 
 .PHONY: function-checks early ci
 function-checks:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
