@@ -29,7 +29,7 @@ The design is not signed off. The RTL, the testbench and the flow through detail
 | Static IR drop per rail | at most 2.5% | not yet run | |
 | DRC and LVS | clean | not yet run | |
 
-Open items are listed in `signoff/pending` (sign-off checks) and `tb/pending` (testbench runs, empty at present). Surviving mutants are answered by better tests; the survivors of the last run are listed in runs/.
+Open items, failing testbench runs among them (none at present), are listed in `signoff/pending`; `signoff` accepts one list. Surviving mutants are answered by better tests; the survivors of the last run are listed in runs/.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
