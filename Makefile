@@ -101,12 +101,22 @@ check-floorplan-faults: $(BUILD)/5_dplace.odb
 	grep -q "pins: south edge differs from the written order" $(BUILD)/logs/floorplan_faults.log
 	grep -q "routing: VDD has a shape on TopMetal2" $(BUILD)/logs/floorplan_faults.log
 	grep -q "scan: .* is a sg13g2_dfrbpq_1" $(BUILD)/logs/floorplan_faults.log
+	grep -q "port registers: hit_trail.0. is [0-9.]* um from its register .*, more than 150 um" $(BUILD)/logs/floorplan_faults.log
 	@echo "floorplan check found every planted fault"
 
-# the flow must refuse a constraint that matches nothing
+# the checks ahead of global placement must stop on every fault that the case plants, each with its own error
 .PHONY: check-constraint-faults
 check-constraint-faults: $(BUILD)/3_scan.odb
-	$(OPENROAD) tests/cases/constraint_faults.tcl
+	$(OPENROAD) tests/cases/constraint_faults.tcl > $(BUILD)/logs/constraint_faults.log 2>&1
+	grep -qF "[ERROR FLW-0002] tests/cases/unmatched.sdc: [WARNING STA-0366] port 'ro_redy' not found." $(BUILD)/logs/constraint_faults.log
+	grep -q "ERROR FLW-0030.* first output with no timed path: ro_data.0.$$" $(BUILD)/logs/constraint_faults.log
+	grep -q "ERROR FLW-0030.* first There are 384 input ports missing set_input_delay" $(BUILD)/logs/constraint_faults.log
+	grep -q "unconstrained endpoints.: gen_channel.0..u_capture.lead_sample.*/D$$" $(BUILD)/logs/constraint_faults.log
+	grep -qF "[ERROR FLW-0035] macro gen_group[2].u_l1_bank.u_sram.u_macro is placed MY" $(BUILD)/logs/constraint_faults.log
+	grep -qF "[ERROR FLW-0036] macro u_derandomizer.u_sram1.u_macro overlaps u_derandomizer.u_sram0.u_macro" $(BUILD)/logs/constraint_faults.log
+	grep -qF "[ERROR FLW-0037] supply pin u_derandomizer.u_sram0.u_macro/VDDARRAY! is not on VDD" $(BUILD)/logs/constraint_faults.log
+	grep -q "ERROR FLW-0038. gen_group.3..u_l1_bank.u_sram.u_macro/VDD!: 40 of 40 Metal4 shapes reach no grid via" $(BUILD)/logs/constraint_faults.log
+	@echo "the checks before global placement stopped on every planted fault"
 
 # continuous integration
 # the flow through global placement, whose checks stop it on an unconstrained endpoint, a constraint that matches

@@ -634,6 +634,8 @@ A 10 um halo is kept free of rows around each macro, which leaves 685.49 x 130 =
 
 Each column gap is (core width - 2,056.5) / 2, at least 120 um, and a placement blockage keeps logic out of it from the bottom of the lower macro to the top of the upper one. The blockage is hard, because with a soft one the repair buffers and the legalizer put cells into the gaps. The gaps carry the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
 
+The first register behind each hit pin (its input register in channel_capture, reached through the port buffer) is placed before global placement and fixed there. Taken in pin order from the west, each takes the free site nearest its pin in the second to ninth rows above the south edge, and the first row is left to the port buffers. The placer then draws the rest of each channel_capture between these registers and its pairing unit. The distance in the hit-input budget is measured from the centre of the pin to the centre of the register, along x plus y, and the floorplan check holds every register to it.
+
 Pins
 ~~~~
 

@@ -7,6 +7,7 @@ prepare_timing
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies [check_macros]
 
 report_placed_timing 5_dplace
 write_db $build_dir/5_dplace.odb

@@ -4,125 +4,77 @@ read_db $build_dir/3_scan.odb
 prepare_timing
 set block [ord::get_db_block]
 
-# constrained endpoints
-# check_setup must be clean; scan data inputs are left out only while they are still unconnected, since the
-# chains are stitched after global placement
-utl::redirectStringBegin
-check_setup -verbose
-set text [utl::redirectStringEnd]
-set findings {}
-set unstitched 0
-set heading ""
-foreach line [split $text "\n"] {
-  if {[regexp {^Warning: (.*)$} $line -> heading]} {
-    if {![string match "*unconstrained endpoints*" $heading]} {
-      lappend findings $heading
-    }
-    continue
-  }
-  set item [string trim $line]
-  if {$item eq ""} continue
-  set pin [sta::find_pin $item]
-  if {[string match */SCD $item] && $pin ne "NULL" && [$pin net] eq "NULL"} {
-    incr unstitched
-    continue
-  }
-  lappend findings "$heading: $item"
-}
-if {[llength $findings]} {
-  puts [join $findings "\n"]
-  utl::error FLW 30 "check_setup: [llength $findings] findings, first [lindex $findings 0]"
-}
-utl::info FLW 31 "check_setup clean; $unstitched scan data inputs await stitching"
+# stage checks
+check_constrained
+check_supplies [check_macros]
 
-# macros
-# each must be placed and fixed, on the manufacturing grid, in the core, upright or mirrored, and clear of the others
-set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+# hit input registers
+# the first register behind each hit pin is fixed on a legal site beside the pin before global placement, so that
+# the rest of its capture unit is drawn south to it; the row along the edge is left free for the port buffers
+set ports {}
+foreach term [$block getBTerms] {
+  if {![string match hit_* [$term getName]]} continue
+  set registers {}
+  set nets [list [$term getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $registers] != 1} {
+    utl::error FLW 50 "[$term getName] feeds [llength $registers] registers, expected one"
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [lindex $registers 0]]
+}
+
 set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    utl::error FLW 32 "macro $name is not fixed"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    utl::error FLW 33 "macro $name is off the manufacturing grid"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::error FLW 34 "macro $name leaves the core"
-  }
-  if {[$inst getOrient] ni {R0 MX}} {
-    utl::error FLW 35 "macro $name is placed [$inst getOrient]"
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      utl::error FLW 36 "macro $name overlaps [$other getName]"
-    }
-  }
-  lappend macros $inst
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] != [$core xMin] || [$box xMax] != [$core xMax]} continue
+  list $row [$box yMin]
+}]]
+set rows [lrange $rows 1 8]
+set site [[[lindex $rows 0 0] getSite] getWidth]
+foreach entry $rows {
+  dict set free [lindex $entry 1] [$core xMin]
 }
-
-# supply pins
-# every supply pin is on its net, and every Metal4 supply shape of a macro is met by a grid via of the same net
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    set type [$term getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$term getNet]
-    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $wanted} {
-      utl::error FLW 37 "supply pin [$inst getName]/[[$term getMTerm] getName] is not on $wanted"
+set worst 0
+foreach port [lsort -integer -index 0 $ports] {
+  lassign $port pin_x pin_y inst
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach entry $rows {
+    lassign $entry row y
+    set x [expr {max($pin_x - $width / 2, [dict get $free $y])}]
+    set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+    if {$x + $width > [$core xMax]} continue
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row $x $y]
     }
   }
-}
-foreach net_name {VDD VSS} {
-  set vias {}
-  foreach wire [[$block findNet $net_name] getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] eq "Metal4"} {
-        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+  if {$best eq ""} {
+    utl::error FLW 51 "no site near its pin for [$inst getName]"
   }
-  dict set grid_vias $net_name $vias
+  lassign $best distance row x y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict set free $y [expr {$x + $width}]
+  set worst [expr {max($worst, $distance)}]
 }
-foreach inst $macros {
-  foreach term [$inst getITerms] {
-    set type [$term getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set vias [dict get $grid_vias [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
-    set shapes 0
-    set open 0
-    foreach {layer rect} [concat {*}[$term getGeometries]] {
-      if {[$layer getName] ne "Metal4"} continue
-      incr shapes
-      set met 0
-      foreach via $vias {
-        lassign $via x0 y0 x1 y1
-        if {$x0 < [$rect xMax] && [$rect xMin] < $x1 && $y0 < [$rect yMax] && [$rect yMin] < $y1} {
-          set met 1
-          break
-        }
-      }
-      if {!$met} {
-        incr open
-      }
-    }
-    if {$shapes == 0 || $open} {
-      utl::error FLW 38 "[$inst getName]/[[$term getMTerm] getName]: $open of $shapes Metal4 shapes reach no grid via"
-    }
-  }
-}
-utl::info FLW 39 "[llength $macros] macros legal, supply pins connected"
+utl::info FLW 52 [format "%d hit input registers fixed, at most %.1f um from their pins" [llength $ports] \
+  [expr {$worst / double([$block getDbUnitsPerMicron])}]]
 
 # global placement
 global_placement -timing_driven -density 0.60
@@ -131,6 +83,9 @@ global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# supply pins of the buffers added since the grid was built
+global_connect
 
 report_placed_timing 4_gplace
 write_db $build_dir/4_gplace.odb

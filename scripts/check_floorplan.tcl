@@ -304,6 +304,69 @@ if {[dict exists $placed north]} {
   }
 }
 
+# hit input registers
+# the register behind each hit pin, through its port buffer, lies within 150 um of the pin (Manhattan, centre to
+# centre), as the hit-input budget assumes
+proc port_registers {term} {
+  set registers {}
+  set nets [list [$term getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set hit_ports 0
+set far_ports 0
+set farthest 0.0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match hit_* $name]} continue
+  incr hit_ports
+  set loads [port_registers $term]
+  if {[llength $loads] != 1 || ![[[lindex $loads 0] getMaster] isSequential]} {
+    miss "port registers: $name reaches [llength $loads] cells through its buffers, not one register"
+    continue
+  }
+  set register [lindex $loads 0]
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  set box [$register getBBox]
+  set distance [microns [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2 +
+    abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 150.0} {
+    incr far_ports
+    if {$far_ports <= 10} {
+      miss [format "port registers: %s is %.1f um from its register %s, more than 150 um" $name $distance \
+        [$register getName]]
+    }
+  }
+}
+if {$far_ports > 10} {
+  miss "port registers: [expr {$far_ports - 10}] more hit pins farther than 150 um from their registers"
+}
+if {$hit_ports != 384} {
+  miss "port registers: found $hit_ports hit pins, expected 384"
+}
+lappend notes [format "hit input registers at most %.1f um from their pins, %d of %d farther than 150 um" \
+  $farthest $far_ports $hit_ports]
+
 # routing layers
 # signals may use Metal1 to TopMetal1, the supply pins are on TopMetal1, and nothing at all is drawn on TopMetal2
 set top_signal [$tech findLayer TopMetal1]

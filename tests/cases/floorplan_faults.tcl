@@ -43,6 +43,22 @@ odb::dbBox_destroy $second_box
 odb::dbBox_create $first $layer {*}$second_rect
 odb::dbBox_create $second $layer {*}$first_rect
 
+# the register behind hit_trail[0] moved 300 um north of its pin
+proc first_load {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return [$term getInst]
+    }
+  }
+}
+set register [first_load [[$block findBTerm {hit_trail[0]}] getNet]]
+while {![[$register getMaster] isSequential]} {
+  set register [first_load [[$register findITerm X] getNet]]
+}
+set box [$register getBBox]
+$register setPlacementStatus PLACED
+$register setLocation [$box xMin] [expr {[$box yMin] + 300000}]
+
 # a supply strap on TopMetal2
 set wire [lindex [[$block findNet VDD] getSWires] 0]
 odb::dbSBox_create $wire [$tech findLayer TopMetal2] 100000 100000 200000 104000 STRIPE
