@@ -4,7 +4,7 @@ Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber fron
 
 ![Placed design, depth 4](runs/images/place_depth4.png)
 
-The picture is the detailed placement of commit bc7f5c0: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer), capture and pairing in the south band, trigger and APB in the north band.
+The picture is the detailed placement of commit 936f6e6: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer), capture and pairing in the south band, trigger and APB in the north band.
 
 ## Status
 
@@ -19,8 +19,8 @@ The design is not signed off. The RTL, the testbench and the flow through detail
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `signoff --only mutants`, ec0dd1e |
 | Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,845 with buffers) | runs/trial_synthesis.rst, ec0dd1e |
 | Starting utilization | 53% | 53.0% (core 2,518.56 x 1,145.34 um) | runs/place_first.rst, bc7f5c0 |
-| Placed clk_core slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.211 ns | runs/place_first.rst, bc7f5c0 |
-| Hit-bus input registers within 150 um of their pins | all 384 | 215 of 384 | runs/place_first.rst, bc7f5c0 |
+| Placed clk_core slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.082 ns | runs/place_port_registers.rst, 936f6e6 |
+| Hit-bus input registers within 150 um of their pins | all 384 | 384 (worst 32.1 um) | runs/place_port_registers.rst, 936f6e6 |
 | Setup at slow with OCV, hold at slow and fast, both modes | met | not yet run | |
 | Insertion delay of every clock | at most 2.7 ns | not yet run | |
 | Skew within each domain | at most 0.6 ns | not yet run | |
