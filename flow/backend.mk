@@ -1,0 +1,82 @@
+BACKEND_THREADS := 6
+BACKEND := openroad -no_init -exit -threads $(BACKEND_THREADS)
+
+# clock tree, skew schedule and scan chains
+.PHONY: cts
+cts: $(BUILD)/6_cts.odb
+
+$(BUILD)/stamps/cts: $(BUILD)/5_dplace.odb flow/setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/skew_schedule.txt \
+		scripts/clock_arrival.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/6_cts.odb: $(BUILD)/stamps/cts
+	$(BACKEND) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
+
+# global and detailed routing
+.PHONY: groute route
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+
+$(BUILD)/stamps/groute: $(BUILD)/6_cts.odb flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/7_groute.odb: $(BUILD)/stamps/groute
+	ROUTE_STEP=global $(BACKEND) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
+
+$(BUILD)/stamps/route: $(BUILD)/7_groute.odb flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/8_route.odb: $(BUILD)/stamps/route
+	ROUTE_STEP=detailed $(BACKEND) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+
+# fill, final database, DEF, netlist, parasitics and GDS
+.PHONY: finish
+finish: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.gds
+
+$(BUILD)/stamps/finish: $(BUILD)/8_route.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef &: $(BUILD)/stamps/finish
+	$(BACKEND) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
+
+$(BUILD)/stamps/gds: $(BUILD)/9_final.def flow/stream_gds.py FORCE
+	$(stamp)
+
+$(BUILD)/9_final.gds: $(BUILD)/stamps/gds
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/9_final.def -rd gds_file=$@ 2>&1 \
+		| tee $(BUILD)/logs/9_gds.log
+
+# clock, skew schedule and hold buffer figures
+# every script runs, on the final database with its extracted parasitics unless told otherwise, and the target
+# fails if any of them misses
+MEASURE_DB ?= $(BUILD)/9_final.odb
+MEASURE_PARASITICS ?= $(BUILD)/9_final.spef
+MEASURE := MEASURE_DB=$(MEASURE_DB) MEASURE_PARASITICS=$(MEASURE_PARASITICS) openroad -no_init -exit -threads $(BACKEND_THREADS)
+
+.PHONY: measure
+measure: $(MEASURE_DB) $(filter-out placement,$(MEASURE_PARASITICS))
+	@mkdir -p $(BUILD)/reports
+	@rm -f $(BUILD)/reports/measure_clocks.txt $(BUILD)/reports/measure_schedule.txt
+	status=0; \
+	for mode in func shift; do \
+		MEASURE_MODE=$$mode MEASURE_REPORT=$(BUILD)/reports/measure_clocks.txt $(MEASURE) scripts/measure_clocks.tcl || status=1; \
+		MEASURE_MODE=$$mode MEASURE_REPORT=$(BUILD)/reports/measure_schedule.txt $(MEASURE) scripts/measure_schedule.tcl || status=1; \
+	done; \
+	MEASURE_REPORT=$(BUILD)/reports/measure_hold_buffers.txt $(MEASURE) scripts/measure_hold_buffers.tcl || status=1; \
+	exit $$status
+
+# each measurement must fail on the faults that the case plants in a copy of the clock-tree database
+.PHONY: measure-faults
+measure-faults: $(BUILD)/6_cts.odb
+	FAULT_DB=$(BUILD)/measure_faults.odb $(BACKEND) tests/cases/measure_faults.tcl
+	! MEASURE_DB=$(BUILD)/measure_faults.odb MEASURE_PARASITICS=placement MEASURE_MODE=func \
+		openroad -no_init -exit scripts/measure_clocks.tcl > $(BUILD)/logs/measure_faults_clocks.log 2>&1
+	grep -q "miss: func slow clk_core: skew" $(BUILD)/logs/measure_faults_clocks.log
+	grep -q "miss: func slow clk_core: insertion delay" $(BUILD)/logs/measure_faults_clocks.log
+	! MEASURE_DB=$(BUILD)/measure_faults.odb MEASURE_PARASITICS=placement MEASURE_MODE=func \
+		openroad -no_init -exit scripts/measure_schedule.tcl > $(BUILD)/logs/measure_faults_schedule.log 2>&1
+	grep -qF "gen_group[2].u_l1_bank.u_sram.u_macro/A_CLK arrives" $(BUILD)/logs/measure_faults_schedule.log
+	! MEASURE_DB=$(BUILD)/measure_faults.odb openroad -no_init -exit scripts/measure_hold_buffers.tcl \
+		> $(BUILD)/logs/measure_faults_hold.log 2>&1
+	grep -q "HOLD BUFFER CHECK FAILED" $(BUILD)/logs/measure_faults_hold.log
+	@echo "each measurement failed on its planted fault"

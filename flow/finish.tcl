@@ -1,0 +1,22 @@
+source flow/setup.tcl
+
+read_db $build_dir/8_route.odb
+set ::clock_tree_built 1
+prepare_timing
+
+# fill
+# plain fill cells only, since decap cells placed after routing break Metal1 spacing (M1.b)
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# final views
+# the database and the DEF are written before extraction, which drops the router's patches
+write_db $build_dir/9_final.odb
+write_def $build_dir/9_final.def
+write_verilog $build_dir/9_final.v
+
+# parasitics
+# the kit's extraction rules, for the project's own clock and schedule measurements
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build_dir/9_final.spef

@@ -1,0 +1,91 @@
+source flow/setup.tcl
+
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+# routing layers
+# signals use Metal1 to TopMetal1 and clocks Metal4 and Metal5; the lower layers get most of their capacity held
+# back, which shortens detailed routing
+proc routing_layers {} {
+  set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal1 0.65
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# timing report
+# as the placement report, but on the parasitics already estimated or extracted
+proc report_routed_timing {stage} {
+  set file $::build_dir/reports/${stage}_timing.rpt
+  sta::redirect_file_begin $file
+  report_wns -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach group [sta::path_group_names] {
+    report_checks -path_delay max -corner slow -path_group [list $group] -fields {slew cap fanout} -digits 3
+  }
+  report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+  sta::redirect_file_end
+  puts [exec head -20 $file]
+}
+
+if {$step eq "global"} {
+  read_db $build_dir/6_cts.odb
+  prepare_timing
+  routing_layers
+
+  # global route
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_routed_timing 7_groute_before_repair
+
+  # repair with routed parasitics
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_incremental.rpt
+
+  # hold once more on the rerouted nets
+  # legalizing the repair buffers moves their neighbours, which leaves a few hold paths short again
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_hold.rpt
+
+  # antennas
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  global_connect
+  check_antennas -report_file $build_dir/reports/7_antennas.txt
+
+  estimate_parasitics -global_routing
+  report_routed_timing 7_groute
+  write_db $build_dir/7_groute.odb
+} elseif {$step eq "detailed"} {
+  read_db $build_dir/7_groute.odb
+  prepare_timing
+  routing_layers
+
+  # detailed route
+  set arguments [list -output_drc $build_dir/reports/8_route_drc.rpt -verbose 1]
+  detailed_route {*}$arguments
+
+  # antennas
+  # each repair round needs the router again, as the diodes move wires
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    global_connect
+    detailed_route {*}$arguments
+  }
+  check_antennas -report_file $build_dir/reports/8_antennas.txt
+
+  write_db $build_dir/8_route.odb
+} else {
+  utl::error FLW 60 "ROUTE_STEP is '$step', not global or detailed"
+}
