@@ -35,7 +35,7 @@
     "files": ["tb/quagga_tdc_tb.sv"],
     "inc": ["tb"],
     "data": [],
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=triggerless",

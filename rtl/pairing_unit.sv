@@ -136,9 +136,10 @@ module pairing_unit
         logic        valid;
         logic [16:0] time_value;
 
+        // open while in reset, so that a reset already low at power-up still clears the pending edge in simulation
         clock_gate u_gate (
             .clk(clk),
-            .enable(pending_load[channel]),
+            .enable(pending_load[channel] | ~rst_n),
             .scan_en(scan_en),
             .gated_clk(pending_clk)
         );

@@ -1,7 +1,6 @@
-  // constants of the interface document
+  // interface constants
   localparam int OFFSET_RESET = 300;
   localparam int WIDTH_RESET = 60;
-  localparam bit [31:0] WINDOW_RESET = 32'h003C_012C;
   localparam bit [31:0] IDENTIFIER = 32'h5154_4443;
   localparam int EVENT_AGE_LIMIT = 768;
   localparam int SLICE_CYCLES = 256;
@@ -35,7 +34,7 @@
   longint unsigned random_state;
   real run_limit_ns;
 
-  // random numbers from the bench's own generator, so that a run repeats whatever $urandom does
+  // own generator, so that a run repeats whatever seeds $urandom
   function automatic int unsigned random_word();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
@@ -74,7 +73,6 @@
     return core_origin + n * core_period;
   endfunction
 
-  // first clk_core rising edge strictly after t
   function automatic int core_edge_after(real t);
     int n;
     n = $rtoi($floor((t - core_origin) / core_period)) + 1;
@@ -121,8 +119,8 @@
     return (phase < 0.5 ? phase : 1.0 - phase) * step;
   endfunction
 
-  // an asynchronous input changes away from every clock edge, and early in the clk_ro cycle,
-  // so that the readout monitor never samples a transfer that a reset then takes back
+  // asynchronous inputs change away from every clock edge and early in the clk_ro cycle,
+  // so that the readout monitor never records a transfer that a reset then takes back
   function automatic bit quiet_moment(real t);
     real ro_phase;
     if (distance_to_grid(t, core_origin, core_period / 2.0) < 0.4) return 0;

@@ -9,7 +9,7 @@
   localparam bit [11:0] ADDRESS_EVENTS_TIMED_OUT = 12'h020;
   localparam bit [11:0] ADDRESS_FRAMES_DROPPED = 12'h024;
 
-  // pclk side of the configuration, and its history as the clk_core side may see it
+  // configuration history
   config_t registers;
   config_t history_value[$];
   real history_time[$];
@@ -36,7 +36,7 @@
         && one.width == other.width && one.mask == other.mask;
   endfunction
 
-  // retirement offsets that clk_core may have used, for hits that a raised offset could have retired early
+  // offsets that old words were retired against
   typedef struct {
     real expires;
     int offset;
@@ -54,7 +54,8 @@
     return value.triggerless ? SLICE_CYCLES : value.offset;
   endfunction
 
-  // a new pclk value that clk_core may use from `from` on; the one before stays possible until `settled` + 1.6 us
+  // clk_core may take a written value from the start of the access; the old one stays possible
+  // until 1.6 us after the access phase
   function automatic void record_registers(real from, real settled);
     int last;
     last = history_value.size() - 1;
@@ -68,7 +69,7 @@
     if (settled > last_config_event) last_config_event = settled;
   endfunction
 
-  // presetn: the value before it may stay in clk_core until the first copy after the released
+  // the value before presetn may stay in clk_core until the first copy after its release
   function automatic void hold_previous(real released);
     int last;
     last = history_value.size() - 2;
@@ -82,7 +83,7 @@
     candidate.push_back(value);
   endfunction
 
-  // every configuration that clk_core may be using at time t
+  // configurations clk_core may use at time t
   function automatic void config_candidates(real t);
     candidate.delete();
     foreach (history_time[i])
@@ -95,7 +96,6 @@
     return !write_in_progress && t > last_config_event + COPY_NS + 1.0;
   endfunction
 
-  // channels whose enable clk_core may see either way at time t
   function automatic bit [31:0] mask_uncertain(real t);
     bit [31:0] any_on;
     bit [31:0] any_off;
@@ -143,7 +143,7 @@
     endcase
   endfunction
 
-  // one APB transfer, driven 5 ns after the pclk edge and sampled 5 ns before the next
+  // APB transfer
   task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data, output bit error);
     int waits;
     while (apb_busy) @(posedge pclk);
@@ -237,7 +237,7 @@
     apb_write(ADDRESS_CONTROL, {31'(random_word()), on});
   endtask
 
-  // the whole map: values, masks of unused bits, read-only and unmapped addresses
+  // register map
   task automatic check_register_map();
     bit [31:0] data;
     apb_check(ADDRESS_ID);

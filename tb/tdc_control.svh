@@ -1,4 +1,4 @@
-  // every bench variable is set here, since gate-level runs start them random
+  // every bench variable is set here, because gate-level runs start them random
   function automatic void initialize();
     error_count = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -136,7 +136,7 @@
     trailer_time.delete();
   endfunction
 
-  // one clk_core edge as the core takes it: trigger inputs on clk_bx edges, strobes, triggerless slices
+  // sampling model
   task automatic model_process();
     forever begin
       @(posedge clk_core);
@@ -229,7 +229,7 @@
     release_resets(core, ro, apb);
   endtask
 
-  // the first trigger edge after rst_core_n also clears the bunch counter, so that bunch IDs follow the bench's count
+  // startup
   task automatic start_run();
     #(300.0);
     release_resets(1'b0, 1'b0, 1'b1);
@@ -241,7 +241,7 @@
     wait_core(8);
   endtask
 
-  // wait for every expected frame, then for the readout to fall idle
+  // drain
   task automatic drain(real limit);
     real start;
     start = $realtime;
@@ -266,7 +266,6 @@
     if (!accepts[accept].received) fail($sformatf("no frame for the accept of event %0d after %0.0f ns", accepts[accept].event_id, limit));
   endtask
 
-  // the accept planned at clk_bx edge b, once captured
   task automatic wait_accept(int b, output int index);
     wait_until_core_edge(3 * b + 1);
     #1.0;
@@ -299,7 +298,7 @@
     return count;
   endfunction
 
-  // counters once traffic is quiet: accepts taken, and the rest as each test states
+  // counters
   task automatic check_counters(int accepts_dropped, int edges_lost, int hits_dropped, int events_timed_out, int frames_dropped);
     counters_t value;
     #(COPY_NS + 100.0);

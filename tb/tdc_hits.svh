@@ -14,7 +14,7 @@
     bit [9:0] observed;
   } hit_t;
 
-  // strobes planned by clk_core edge
+  // planned strobes
   bit [31:0] schedule_lead [SCHEDULE_SIZE];
   bit [31:0] schedule_trail [SCHEDULE_SIZE];
   bit [159:0] schedule_lead_fine [SCHEDULE_SIZE];
@@ -22,7 +22,7 @@
   int core_blank_until;
   bit junk_fine;
 
-  // hits as the pairing rules give them from the strobes that the core took
+  // expected hits
   hit_t hits[$];
   int bucket [BUCKETS];
   bit pending [32];
@@ -68,7 +68,6 @@
     return 1;
   endfunction
 
-  // a pulse from its leading edge and width in fine bins; returns the edge of the trailing strobe
   function automatic int plan_pulse(int channel, int lead_edge, int lead_fine, int width);
     int trail_time;
     void'(plan_edge(channel, lead_edge, 1'b1, lead_fine));
@@ -167,6 +166,7 @@
     if (!pending[channel]) return;
     age = n - pending_edge[channel];
     width = (n * 32 + fine) - (pending_edge[channel] * 32 + pending_fine[channel]);
+    // a trailing edge 18 to 23 cycles after its lead may meet the timeout or not, so both words are accepted
     if (age > TRAIL_SURE)
       store_hit(channel, pending_edge[channel], pending_fine[channel], width_tail(width), code_tail(3), 2, n);
     else
@@ -174,7 +174,7 @@
     pending[channel] = 0;
   endfunction
 
-  // the pairing rules of the interface document, applied to one sampled record
+  // pairing rules
   function automatic void take_record(int channel, int n, bit lead, int lead_fine, bit trail, int trail_fine);
     if (lead && trail && trail_fine < lead_fine) begin
       take_trail(channel, n, trail_fine);
@@ -185,7 +185,6 @@
     end
   endfunction
 
-  // a lead pending this long was closed by the timeout; younger ones within the band are handled as alternatives
   function automatic void expire_leads(int n);
     for (int c = 0; c < 32; c++)
       if (pending[c] && n - pending_edge[c] >= TIMEOUT_SURE) begin
@@ -204,7 +203,7 @@
       config_candidates(core_edge_time(n));
       enabled = candidate[0].mask;
       for (int i = 1; i < candidate.size(); i++)
-        if ((candidate[i].mask ^ enabled) & (hit_lead | hit_trail)) fail("bench: strobe on a channel whose enable is changing");
+        if (((candidate[i].mask ^ enabled) & (hit_lead | hit_trail)) != 0) fail("bench: strobe on a channel whose enable is changing");
     end
     for (int c = 0; c < 32; c++)
       if ((hit_lead[c] || hit_trail[c]) && enabled[c])
@@ -215,7 +214,7 @@
     for (int c = 0; c < 32; c++) pending[c] = 0;
   endfunction
 
-  // random pulses of every kind that the pairing rules name, never with a trailing edge in the timeout band
+  // random pulses
   function automatic void plan_traffic(int c, int now);
     int lead_edge;
     int lead_fine;
@@ -259,15 +258,17 @@
         next_free[c] = trail_edge + 1;
       end
       1: begin
-        trail_edge = plan_pulse(c, lead_edge, lead_fine, random_range(0, 31 - lead_fine));
+        width = random_chance(30) ? 0 : random_range(0, 31 - lead_fine);
+        trail_edge = plan_pulse(c, lead_edge, lead_fine, width);
         next_free[c] = trail_edge + 1;
       end
       2: begin
-        // the next pulse leads at the edge of this trailing edge, with a later fine code
+        // next lead on the trailing edge's cycle
         width = random_range(32, width_maximum);
         if ((lead_fine + width) % 32 == 31) width--;
         trail_edge = plan_pulse(c, lead_edge, lead_fine, width);
-        lead_fine = random_range((lead_edge * 32 + lead_fine + width) % 32 + 1, 31);
+        lead_fine = (lead_edge * 32 + lead_fine + width) % 32 + 1;
+        if (random_chance(50)) lead_fine = random_range(lead_fine, 31);
         trail_edge = plan_pulse(c, trail_edge, lead_fine, random_range(1, width_maximum));
         next_free[c] = trail_edge + 1;
       end
@@ -286,7 +287,7 @@
         next_free[c] = trail_edge + 1;
       end
       6: begin
-        // a second lead before the trailing edge; sometimes it comes with its own trailing edge in one record
+        // second lead before the trailing edge
         void'(plan_edge(c, lead_edge, 1'b1, lead_fine));
         lead_edge += random_range(1, 17);
         lead_fine = random_range(0, 31);
@@ -321,7 +322,6 @@
     weight_orphan = orphan;
   endfunction
 
-  // stop planning and let the planned pulses finish
   task automatic traffic_stop(bit [31:0] channels);
     int last;
     traffic_channels &= ~channels;
@@ -330,7 +330,6 @@
     wait_until_core_edge(last + 2);
   endtask
 
-  // idle cycles between the pulses of the given channels
   function automatic void traffic_gaps(bit [31:0] channels, int low, int high);
     for (int c = 0; c < 32; c++)
       if (channels[c]) begin

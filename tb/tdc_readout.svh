@@ -15,7 +15,7 @@
   int halves_received;
   real last_transfer;
 
-  // resets seen from the readout
+  // resets
   bit core_reset_active;
   bit core_reset_seen;
   int core_reset_grace;
@@ -46,7 +46,7 @@
       #4.0;
       if (core_reset_active && !core_reset_seen && k >= core_reset_grace) readout_finishes_word();
       if (ro_reset_end < 0.0) begin
-        // outputs are judged only once the first reset has acted
+        // outputs are not judged before the first reset has acted
       end else if (!rst_ro_n) begin
         if (ro_valid !== 1'b0) fail("ro_valid is not low during rst_ro_n");
         held_valid = 0;
@@ -86,8 +86,8 @@
     end
   endfunction
 
-  // rst_core_n reaches the readout through the two-stage derandomizer reset synchronizer, so halves
-  // still go out at the first two clk_ro edges; then the readout finishes its word and sends nothing more
+  // rst_core_n reaches the readout through a two-stage synchronizer, so halves may still go out at
+  // the first two clk_ro edges; the readout then finishes its word and stops
   function automatic void readout_sees_core_reset();
     core_reset_active = 1;
     core_reset_seen = 0;
@@ -154,7 +154,7 @@
     endcase
   endfunction
 
-  // readout rate over the words of index first to last, from the transfer of one upper half to another
+  // words per microsecond between two upper-half transfers
   function automatic real words_per_us(int first, int last);
     if (last <= first || last >= word_times.size()) return 0.0;
     return (last - first) / ((word_times[last] - word_times[first]) / 1000.0);

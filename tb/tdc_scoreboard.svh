@@ -22,7 +22,7 @@
   function automatic bit tail_matches(int h, bit [9:0] tail);
     if (tail == hits[h].tail[0]) return 1;
     if (hits[h].alternatives > 1 && tail == hits[h].tail[1]) return 1;
-    // an overloaded channel may close a lead as lost (code 1) or unpaired (code 3)
+    // an overloaded channel may close a lead with code 1 or 3
     if (hits[h].loose && tail[0] && tail[9:4] == 0 && (tail[3:1] == 3'd1 || tail[3:1] == 3'd3)) return 1;
     return 0;
   endfunction
@@ -31,7 +31,7 @@
     return {5'(hits[h].channel), 12'(coarse_of(epoch % MAX_EPOCHS, hits[h].lead_edge)), 5'(hits[h].lead_fine), hits[h].tail[0]};
   endfunction
 
-  // hit words of the frame against the hits of one candidate window; report and record only when asked
+  // frame against one candidate window
   function automatic int compare_hits(int a, int w, bit report, bit timed_out);
     int low;
     int high;
@@ -127,7 +127,7 @@
     count = int'(trailer[14:4]);
     frames_checked++;
     while (hit_mark.size() < hits.size()) hit_mark.push_back(0);
-    // a frame belongs to the accepts since the last rst_core_n, or to those before it while the readout finishes
+    // frames of accepts before rst_core_n can still end while the readout finishes its word
     old_epoch_allowed = exempt || (core_reset_active && !core_reset_seen);
     found = -1;
     for (int i = match_pointer; i < accepts.size(); i++)
@@ -198,14 +198,13 @@
     void'(compare_hits(found, best, 1'b1, errors[0]));
   endfunction
 
-  // every accept that may not go missing has its frame
   function automatic void check_all_received();
     foreach (accepts[i])
       if (!accepts[i].received && !accepts[i].may_miss)
         fail($sformatf("no frame for the accept of event %0d at edge %0d (%0.1f ns)", accepts[i].event_id, accepts[i].capture_edge, accepts[i].capture_time));
   endfunction
 
-  // in triggerless mode every hit between two slice stamps comes out exactly once
+  // triggerless coverage of time
   function automatic void check_exactly_once(int from_edge, int to_edge);
     int missing;
     missing = 0;

@@ -8,12 +8,11 @@
     return coarse_of(core_epoch % MAX_EPOCHS, core_edge);
   endfunction
 
-  // edge at which the coarse count next reaches `phase` modulo 256
   task automatic wait_slice_phase(int phase);
     while ((coarse_now() - phase + 4096) % SLICE_CYCLES != 0) @(posedge clk_core);
   endtask
 
-  // switch the mode just after a slice edge, so that no slice falls while the copy is on its way
+  // the mode is switched just after a slice edge, so that no slice falls while the copy is on its way
   task automatic switch_triggerless(bit on);
     real written;
     wait_slice_phase(4);
@@ -24,7 +23,6 @@
     #(COPY_NS + 10.0);
   endtask
 
-  // hits that the model holds for an accept at edge m with the given window
   function automatic int hits_in_window(int m, int offset, int width);
     int count;
     int h;
@@ -39,7 +37,7 @@
     return count;
   endfunction
 
-  // one hit per cycle from one group: channel 8g+i leads at cycles i modulo 8, three cycles wide
+  // one hit per cycle from one group
   task automatic saturate_group(int g, int first, int cycles);
     for (int n = first; n < first + cycles; n++) begin
       while (n >= core_edge + SCHEDULE_SIZE / 2) @(posedge clk_core);
@@ -47,7 +45,7 @@
     end
   endtask
 
-  // a channel ringing from edge `first`: both strobes every cycle, the trailing one first
+  // both strobes every cycle, trailing first
   int ring_leads[$];
   task automatic ring_channel(int c, int first, int cycles);
     int trail_fine;
@@ -62,7 +60,7 @@
     end
   endtask
 
-  // R5: drops inferred from the ringing channel's hits must explain every hit and EDGES_LOST
+  // records inferred as dropped must explain every hit of the channel and EDGES_LOST
   function automatic int check_ringing(int c);
     int outcome [$];
     bit lost [$];
@@ -124,8 +122,8 @@
     return best_edges < 0 ? 0 : best_edges;
   endfunction
 
-  function automatic void standard_traffic(int gap_low, int gap_high);
-    traffic_gaps(ALL_CHANNELS, gap_low, gap_high);
+  function automatic void standard_traffic(int shortest, int longest);
+    traffic_gaps(ALL_CHANNELS, shortest, longest);
     width_maximum = 480;
     traffic_weights(80, 4, 4, 3, 3, 2, 3, 1);
   endfunction
@@ -138,7 +136,6 @@
     drain(40000.0);
   endtask
 
-  // accepts at random clk_bx spacing last_edge edge `last_edge`
   task automatic accepts_until(int last_edge, int spacing_low, int spacing_high);
     int b;
     int index;
@@ -148,7 +145,7 @@
     end
   endtask
 
-  // 1: sustained readout rate, then the latency of isolated accepts
+  // sustained readout, then isolated accepts
   task automatic test_workload();
     int b;
     int index;
@@ -213,11 +210,10 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 2: triggerless slices tile time, every hit once; CHANNEL_MASK and ignored trg_l1a on the way
+  // triggerless slices
   task automatic test_triggerless();
     int first_slice;
     int last_slice;
-    int b;
     start_run();
     standard_traffic(80, 160);
     traffic_start(ALL_CHANNELS);
@@ -234,7 +230,7 @@
     set_mask(ALL_CHANNELS);
     wait_core(1500);
     switch_triggerless(1'b0);
-    b = plan_accept(100);
+    void'(plan_accept(100));
     wait_core(400);
     traffic_stop(ALL_CHANNELS);
     drain(40000.0);
@@ -249,7 +245,7 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 3: rst_core_n alone in mid-frame and mid-transfer; a strobe and an accept in the first cycle after it
+  // rst_core_n alone
   task automatic test_reset_core();
     int b;
     int index;
@@ -277,12 +273,27 @@
     wait_accept(covering, index);
     accepts_until(core_edge + 1200, 20, 50);
 
-    // a second reset a few cycles after an accept, while its frame is being written
+    // reset while a frame is written
     b = plan_accept(10);
     wait_accept(b, index);
     wait_core(random_range(3, 12));
     pulse_resets(1'b1, 1'b0, 1'b0, 300.0);
     plan_trigger(bx_first_edge, 1'b1, 1'b1, 1'b0);
+    accepts_until(core_edge + 1500, 20, 50);
+
+    // reset while every bank writes a hit in each cycle. The coarse count then reads about 150, so that
+    // a word left over from before the reset would look later than the first windows after it.
+    traffic_stop(ALL_CHANNELS);
+    while (coarse_now() != 40) @(posedge clk_core);
+    b = core_edge + 10;
+    for (int g = 0; g < 4; g++) saturate_group(g, b, 200);
+    wait_until_core_edge(b + 100 + random_range(0, 8));
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+    plan_trigger(bx_first_edge, 1'b1, 1'b1, 1'b0);
+    plan_trigger(bx_first_edge + 90, 1'b1, 1'b0, 1'b0);
+    wait_until_core_edge(b + 220);
+    traffic_start(ALL_CHANNELS & ~32'h1);
+    wait_accept(bx_first_edge + 90, index);
     accepts_until(core_edge + 1500, 20, 50);
     traffic_stop(ALL_CHANNELS);
     drain(40000.0);
@@ -297,7 +308,7 @@
     if (!found) fail($sformatf("the strobe of the first cycle after rst_core_n (edge %0d) never came out", lead_edge));
   endfunction
 
-  // 4: rst_ro_n alone; frames previous and after intact, the dropped ones counted and flagged
+  // rst_ro_n alone
   task automatic test_reset_ro();
     int b;
     int index;
@@ -313,7 +324,7 @@
     first_frame();
     accepts_until(core_edge + 1500, 20, 50);
 
-    // reset while a frame is on the wire, an accept during it, ro_ready raised in the first cycle after it
+    // reset while a frame is sent
     while (parse_state != 1 || ro_valid !== 1'b1) @(posedge clk_ro);
     trailers_before = trailer_errors.size();
     assert_resets(1'b0, 1'b1, 1'b0);
@@ -333,7 +344,7 @@
     check_first_trailer(trailers_before, value.frames_dropped > 0);
     dropped_before = value.frames_dropped;
 
-    // a short reset with a backlog in the derandomizer
+    // reset with a backlog
     ready_mode = 0;
     accepts_until(core_edge + 1200, 15, 30);
     ready_mode = 1;
@@ -365,12 +376,8 @@
     return 0;
   endfunction
 
-  // 5: presetn alone; configuration back to its reset values, traffic otherwise undisturbed
+  // presetn alone
   task automatic test_reset_apb();
-    bit [31:0] data;
-    bit error;
-    int b;
-    int index;
     start_run();
     check_register_map();
     set_window(150, 30);
@@ -381,7 +388,7 @@
     first_frame();
     accepts_until(core_edge + 1500, 20, 50);
 
-    // an access during the reset finds apb_pready low and changes nothing
+    // access during the reset
     assert_resets(1'b0, 1'b0, 1'b1);
     @(posedge pclk);
     #5.0;
@@ -425,7 +432,7 @@
     if (count == 0) fail($sformatf("no hit of channel %0d came out after presetn enabled it again", c));
   endfunction
 
-  // 6: every reset at its minimum length, alone and together, swept over the clock crossings
+  // minimum-length resets
   task automatic test_reset_sweep();
     int b;
     int index;
@@ -442,7 +449,7 @@
     accepts_until(core_edge + random_range(300, 1500), 40, 90);
     allowed_errors = 5'b10000;
 
-    // derandomizer word transfer, from the packer's write to ro_valid
+    // derandomizer word transfer
     for (int k = 0; k < 8; k++) begin
       drain(40000.0);
       b = plan_accept(3);
@@ -469,7 +476,7 @@
       wait_accept(b, index);
     end
 
-    // APB configuration copy, reset on either side
+    // configuration copy
     for (int k = 0; k < 8; k++) begin
       drain(40000.0);
       set_window(random_range(60, 500), random_range(5, 120));
@@ -493,7 +500,7 @@
       wait_accept(b, index);
     end
 
-    // all three together, from traffic
+    // all three together
     for (int k = 0; k < 3; k++) begin
       accepts_until(core_edge + random_range(200, 800), 40, 90);
       wait_core(random_range(0, 20));
@@ -506,15 +513,16 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 7: R1, trg_bcr every orbit with pulses and windows across it
+  // bunch counter reset every orbit
   task automatic test_orbit();
     int orbit_start;
-    int b;
     int index;
     int bcr_edge;
     start_run();
     standard_traffic(40, 120);
     traffic_start(ALL_CHANNELS);
+    ready_mode = 2;
+    ready_percent = 60;
     wait_core(400);
     first_frame();
     orbit_start = current_bx() + 20;
@@ -536,7 +544,7 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 8: R2, overlapping windows of back-to-back accepts, and pulses written out of leading order
+  // overlapping windows
   task automatic test_overlap();
     int b;
     int index;
@@ -547,6 +555,8 @@
     start_run();
     standard_traffic(20, 50);
     traffic_start(ALL_CHANNELS & ~32'h0000_0300);
+    ready_mode = 2;
+    ready_percent = 70;
     wait_core(400);
     first_frame();
     for (int round = 0; round < 3; round++) begin
@@ -574,9 +584,8 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 9: R3, a 100 us gap between accepts, then a bank filled to overflow in each mode
+  // long gap, then bank overflow
   task automatic test_gap_overflow();
-    int b;
     int index;
     int first;
     int start_edge;
@@ -592,7 +601,7 @@
     accepts_until(core_edge + 1200, 40, 100);
     drain(40000.0);
 
-    // triggered: a 1,023-cycle offset keeps more than 512 words in bank 0; windows tile the burst
+    // triggered: an offset of 1,023 cycles keeps more than 512 words of the burst in bank 0
     set_window(1023, 254);
     traffic_stop(group_channels(0));
     #(COPY_NS + 100.0);
@@ -618,7 +627,7 @@
     expect_counter("HITS_DROPPED", previous.hits_dropped, missing);
     if (trailers_with_error(16, 0.0) == 0) fail("no trailer flagged the hits dropped at the full bank");
 
-    // triggerless: a stalled readout holds the searches, so the bank fills again
+    // triggerless: a stalled readout holds the searches
     set_window(300, 60);
     traffic_gaps(ALL_CHANNELS, 150, 300);
     #(COPY_NS);
@@ -652,12 +661,10 @@
     expect_counter("FRAMES_DROPPED", value.frames_dropped, 0);
   endtask
 
-  // 10: R5, one channel rings past its edge FIFO; every hit out is exact or flagged, the others untouched
+  // ringing channel
   task automatic test_ringing();
     int start_edge;
     int edges_lost;
-    int b;
-    int index;
     counters_t value;
     start_run();
     standard_traffic(100, 200);
@@ -682,7 +689,7 @@
     expect_counter("EDGES_LOST", value.edges_lost, edges_lost);
     if (trailers_with_error(17, 0.0) == 0) fail("no trailer flagged the lost edges");
 
-    // triggered: windows over a second burst
+    // triggered burst
     traffic_gaps(group_channels(1), 12, 30);
     start_edge = core_edge + 400;
     ring_channel(9, start_edge, 200);
@@ -693,13 +700,29 @@
     foreach (hits[i]) if (hits[i].loose && hits[i].seen > 6) fail("a ringing hit came out more often than windows hold it");
     read_counters(value);
     if (value.edges_lost <= edges_lost) fail("the second ringing burst lost no edge");
+    edges_lost = value.edges_lost;
+
+    // every channel rings at once, so that each loses records
+    loose_channels = ALL_CHANNELS;
+    start_edge = core_edge + 20;
+    for (int c = 0; c < 32; c++) ring_channel(c, start_edge, 16);
+    plan_trigger((start_edge + 285) / 3, 1'b1, 1'b0, 1'b0);
+    wait_core(100);
+    loose_channels = 32'h1 << 9;
+    traffic_start(ALL_CHANNELS & ~(32'h1 << 9));
+    accepts_until(core_edge + 1500, 40, 60);
+    traffic_stop(ALL_CHANNELS);
+    drain(40000.0);
+    read_counters(value);
+    if (value.edges_lost <= edges_lost) fail("the burst on every channel lost no edge");
     expect_counter("HITS_DROPPED", value.hits_dropped, 0);
     expect_counter("ACCEPTS", value.accepts, int'(accepts_in_epoch));
   endtask
 
-  // 11: R6, one group at one hit per cycle for 1,000 cycles, nothing lost. A search holds the bank's
-  // retirement for its window plus D cycles while hits keep coming, so one window lies inside the burst
-  // and one after it; the counters show that no edge or hit was dropped anywhere in the burst.
+  // one group at one hit per cycle
+  // A search holds the bank's retirement for its window plus D cycles while hits keep coming, so more
+  // than one search inside the burst would overflow the bank. One window lies inside it and one after it,
+  // and the counters show that nothing else was dropped.
   task automatic test_group_rate();
     int start_edge;
     int index;
@@ -724,13 +747,12 @@
     check_counters(0, 0, 0, 0, 0);
   endtask
 
-  // 12: the second plan review's cases
+  // lost trailing edge, stalled readout, full derandomizer, stamp
   task automatic test_review_cases();
     int b;
     int m;
     int index;
     int words;
-    int target;
     int stall_start;
     int index_a;
     int index_b;
@@ -738,7 +760,7 @@
     counters_t value;
     start_run();
 
-    // (d) the stamp against the capturing clk_bx edge: only the strobe sampled at that edge lies in [S, S]
+    // stamp against the capturing edge
     set_window(0, 0);
     #(COPY_NS);
     b = current_bx() + 20;
@@ -764,7 +786,7 @@
     wait_received(index, 10000.0);
     if (accepts[index].words != 4) fail($sformatf("window [S-10, S-5] held %0d hit words, expected 2", accepts[index].words - 2));
 
-    // (a) a group rings so that trailing edges find full FIFOs; matching stays exact for 4,096 cycles after
+    // trailing edges lost, then 4,096 cycles of exact matching
     set_window(300, 60);
     #(COPY_NS);
     standard_traffic(40, 60);
@@ -789,7 +811,7 @@
     if (trailers_with_error(17, 0.0) == 0) fail("no trailer flagged the lost edges");
     allowed_errors = 5'b00000;
 
-    // (b) readout stalled for 3,000 cycles while accepts keep coming
+    // stalled readout
     accepts_until(core_edge + 300, 35, 50);
     allowed_errors = 5'b01001;
     miss_from = $realtime;
@@ -814,7 +836,7 @@
     miss_from = 1.0e18;
     miss_until = -1.0;
 
-    // (c) the derandomizer full; two accepts one clk_bx cycle apart, the second waiting, both complete
+    // full derandomizer, two accepts one clk_bx cycle apart
     ready_mode = 0;
     wait_core(20);
     words = 0;

@@ -28,7 +28,7 @@
   int accept_by_bx [int];
   bit [31:0] accepts_in_epoch;
 
-  // accepts that a test lets go missing, by capture time
+  // accepts allowed to go missing
   real miss_from;
   real miss_until;
   real ro_reset_start;
@@ -58,7 +58,6 @@
     return core_edge / 3;
   endfunction
 
-  // a level-1 accept at a clk_bx edge at least `ahead` edges from now; returns the edge
   function automatic int plan_accept(int ahead);
     int b;
     b = current_bx() + (ahead < 2 ? 2 : ahead);
@@ -128,7 +127,6 @@
     accepts_in_epoch++;
   endfunction
 
-  // one clk_bx edge, as the core sees it
   function automatic void sample_triggers(int b);
     int mode;
     if (core_in_reset || b < bx_first_edge) begin
@@ -153,7 +151,6 @@
     return (n + int'(epoch_coarse[epoch])) % 4096;
   endfunction
 
-  // triggerless accepts at each coarse count that is a multiple of 256
   function automatic void sample_slices(int n);
     int mode;
     if (core_in_reset || n < core_first_edge) return;
