@@ -24,3 +24,8 @@ The survivors, each of which needs a better test:
      - matcher.sv:134 in gen_group[2], the room test for the end marker inverted
 
 The uncovered branches are the counter saturation in apb_regs, the scan-mode arms of the derandomizer and reset synchronizers (the testbench holds scan_mode at 0), and one arm of the packer's frame start.
+
+Second run, commit 77f7955
+--------------------------
+
+With the testbench's new checks, mutants 2 and 28 are caught: 28 of 30 over all modules and 18 of 20 in control logic. Survivors 1, 13, 99 and 101 remain and still need better tests. The same testbench, started from random state (Verilator seeds 1, 5 and 10), found phantom code-3 words and lost hits after reset: the pairing unit's pending registers sit behind a clock gate that stayed closed, so a reset already low at time 0 never reached them in simulation. The gate is now open during reset, and those seeds pass.

@@ -16,7 +16,7 @@ The design is not signed off. The RTL, the testbench and the flow through detail
 | Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 7 | bench `test=workload`, ec0dd1e |
 | Testbench runs | all pass | 12 of 12 | `signoff --only bench`, ec0dd1e |
 | Line and branch coverage | 90% each | 100%, 97.5% | `signoff --only coverage`, ec0dd1e |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `signoff --only mutants`, ec0dd1e |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% | `signoff --only mutants`, 77f7955 |
 | Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,845 with buffers) | runs/trial_synthesis.rst, ec0dd1e |
 | Starting utilization | 53% | 53.0% (core 2,518.56 x 1,145.34 um) | runs/place_first.rst, bc7f5c0 |
 | Placed clk_core slack, slow corner, ideal clocks | no worse than -0.42 ns | +0.082 ns | runs/place_port_registers.rst, 936f6e6 |
