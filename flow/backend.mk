@@ -80,3 +80,42 @@ measure-faults: $(BUILD)/6_cts.odb
 		> $(BUILD)/logs/measure_faults_hold.log 2>&1
 	grep -q "HOLD BUFFER CHECK FAILED" $(BUILD)/logs/measure_faults_hold.log
 	@echo "each measurement failed on its planted fault"
+
+# feed points for static IR drop, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+.PHONY: power-sources
+power-sources: $(BUILD)/9_final.odb
+	SOURCES_DB=$< SOURCES_FILE=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+	git diff --exit-code signoff/power_sources.toml
+
+# whole sign-off
+# every stage is rebuilt as its inputs' content requires, then the sign-off command and every project check run;
+# all of them run even when one fails, and the target fails if any did
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	for check in xcheck scan-shift measure check-floorplan; do \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# scan shift
+# every chain is flushed and shifted through in a simulation of the netlist with the kit's cell models
+SCAN_NETLIST ?= $(BUILD)/9_final.v
+
+.PHONY: scan-shift scan-shift-faults
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p $(BUILD)/scan_shift
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/scan_shift 2>&1 | tee $(BUILD)/scan_shift/scan_shift.log
+
+# the shift must fail on a copy of the netlist in which the case cuts chain 6
+scan-shift-faults: $(SCAN_NETLIST)
+	mkdir -p $(BUILD)/scan_shift/faults
+	sed -f tests/cases/scan_chain_break.sed $(SCAN_NETLIST) > $(BUILD)/scan_shift/faults/netlist.v
+	test "$$(diff $(SCAN_NETLIST) $(BUILD)/scan_shift/faults/netlist.v | grep -c '^>')" -eq 1
+	! scripts/scan_shift.sh $(BUILD)/scan_shift/faults/netlist.v $(BUILD)/scan_shift/faults 6 \
+		> $(BUILD)/scan_shift/faults.log 2>&1
+	grep -q "^SCAN TRACE FAIL: chain 6: after .* the chain reaches no scan input and no scan output" \
+		$(BUILD)/scan_shift/faults.log
+	grep -q "^SCAN SHIFT FAIL: chain 6 (clk_ro): the chain never delivers" $(BUILD)/scan_shift/faults.log
+	@echo "scan shift failed on the cut chain, as it must"

@@ -140,9 +140,9 @@ proc tree_nets {clock} {
 
 # branch of an SRAM pin
 # a buffer beside the driver of a tree net, then count more buffers spaced evenly toward the pin; the pin's
-# earlier branch is removed first
+# earlier branch is removed first. The size of the first buffer trims the branch by less than a stage
 set branches {}
-proc branch {term label net count} {
+proc branch {term label net count {first_cell sg13g2_buf_8}} {
   set block [ord::get_db_block]
   if {[dict exists $::branches $label]} {
     lassign [dict get $::branches $label] insts nets
@@ -161,7 +161,8 @@ proc branch {term label net count} {
   set insts {}
   set nets {}
   for {set index 0} {$index <= $count} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${label}_branch_$index]
+    set cell [expr {$index == 0 ? $first_cell : "sg13g2_buf_8"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${label}_branch_$index]
     set fraction [expr {double($index) / ($count + 1)}]
     $buffer setLocation [expr {round(($x0 + ($x1 - $x0) * $fraction) * $::dbu)}] \
       [expr {round(($y0 + ($y1 - $y0) * $fraction) * $::dbu)}]
@@ -203,10 +204,11 @@ foreach clock [lsort -unique [lmap pin $sram_pins {lindex $pin 2}]] {
 
 # sram branches
 # each pin is tried on the tree nets that an estimate of buffer and wire delay, with padding buffers of 0.1 ns,
-# brings nearest its planned arrival, and keeps the branch that misses the plan least at either corner. An offset
-# shrinks at fast by about the ratio of the two means, so the estimate aims at the slow offset that splits the
-# miss evenly between the corners. A long branch gets a buffer every 400 um as the tree does, because an
-# unbuffered wire keeps its delay at fast and leaves the fast offset short
+# brings nearest its planned arrival; every trial rescales the estimate by the delay it measured, the best net is
+# tried again with one padding buffer less or more and with a smaller or larger first buffer, and the pin keeps
+# the branch that misses the plan least at either corner. An offset shrinks at fast by about the ratio of the two
+# means, so the estimate aims at the slow offset that splits the miss evenly between the corners. A long branch
+# gets a buffer every 600 um, because an unbuffered wire keeps its delay at fast and leaves the fast offset short
 set report [open $build_dir/reports/6_cts_clocks.txt w]
 set means {}
 foreach clock [lsort -unique [lmap pin $sram_pins {lindex $pin 2}]] {
@@ -225,31 +227,54 @@ foreach pin $sram_pins {
     lassign [driver_location $net] x y driver
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > 1500} continue
-    set base [expr {[dict get [clock_arrival_at $driver slow] $clock] + 0.12 + 0.00015 * $distance}]
-    if {$base > $aim + 0.05} continue
-    set count [expr {max(round(($aim - $base) / 0.1), int($distance / 400))}]
-    set estimate [expr {$base + 0.1 * $count}]
-    lappend candidates [list [expr {abs($estimate - $aim) + 0.0001 * $distance}] $net $count]
+    lappend candidates [list $net [dict get [clock_arrival_at $driver slow] $clock] $distance]
   }
   set best {}
+  set tried {}
+  set scale 1.0
   set label [branch_label $name]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
-    lassign $candidate - net count
+  for {set trial 0} {$trial < 4} {incr trial} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$net in $tried} continue
+      set base [expr {$arrival + $scale * (0.12 + 0.00015 * $distance)}]
+      set count [expr {max(round(($aim - $base) / (0.1 * $scale)), int($distance / 600))}]
+      set estimate [expr {$base + 0.1 * $scale * $count}]
+      lappend ranked [list [expr {abs($estimate - $aim)}] $net $count $arrival $distance]
+    }
+    if {![llength $ranked]} break
+    lassign [lindex [lsort -real -index 0 $ranked] 0] - net count arrival distance
+    lappend tried $net
     branch $term $label $net $count
     lassign [arrivals $name $clock] at_slow at_fast
+    set measured [expr {($at_slow - $arrival) / (0.12 + 0.00015 * $distance + 0.1 * $count)}]
+    set scale [expr {($scale * $trial + $measured) / ($trial + 1)}]
     set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]
     if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $net $count $at_slow $at_fast]
+      set best [list $miss $net $count $at_slow $at_fast sg13g2_buf_8]
     }
   }
   if {![llength $best]} {
     utl::error FLW 53 "no tree net of $clock within reach of $name"
   }
-  lassign $best miss net count at_slow at_fast
-  branch $term $label $net $count
-  puts $report [format "%-44s %-8s from %-32s +%d  slow %6.3f (plan %6.3f)  fast %6.3f (plan %6.3f)" $name $clock \
-    [string map {\\ {}} [$net getName]] $count [expr {$at_slow - $mean_slow}] $slow [expr {$at_fast - $mean_fast}] \
-    $fast]
+  lassign $best miss net count
+  foreach variant [list [list [expr {$count - 1}] sg13g2_buf_8] [list [expr {$count + 1}] sg13g2_buf_8] \
+      [list $count sg13g2_buf_4] [list $count sg13g2_buf_16]] {
+    lassign $variant other cell
+    if {$other < 0} continue
+    branch $term $label $net $other $cell
+    lassign [arrivals $name $clock] at_slow at_fast
+    set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $net $other $at_slow $at_fast $cell]
+    }
+  }
+  lassign $best miss net count at_slow at_fast cell
+  branch $term $label $net $count $cell
+  puts $report [format "%-44s %-8s from %-32s +%d %-13s slow %6.3f (plan %6.3f)  fast %6.3f (plan %6.3f)" \
+    $name $clock [string map {\\ {}} [$net getName]] $count $cell [expr {$at_slow - $mean_slow}] $slow \
+    [expr {$at_fast - $mean_fast}] $fast]
 }
 
 # clk_bx against clk_core

@@ -37,6 +37,44 @@ if {$step eq "global"} {
   prepare_timing
   routing_layers
 
+  # sram antenna diodes
+  # the SRAM abstract has no antenna values, so check_antennas passes nets across its edge that the GDS fails;
+  # every SRAM input and every gate an SRAM output drives gets a diode beside it before routing
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$term isInputSignal]} {
+        set targets [list $term]
+      } elseif {[$term isOutputSignal]} {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend targets $load
+          }
+        }
+      } else {
+        continue
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set cell [odb::dbInst_create $block $diode sram_diode_$diodes]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  utl::info FLW 61 "$diodes antenna diodes beside SRAM pins and the gates they drive"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+
   # global route
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -75,17 +113,24 @@ if {$step eq "global"} {
   # detailed route
   set arguments [list -output_drc $build_dir/reports/8_route_drc.rpt -verbose 1]
   detailed_route {*}$arguments
+  write_db $build_dir/8_route.odb
 
   # antennas
   # each repair round needs the router again, as the diodes move wires
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  set violations [check_antennas]
+  for {set round 0} {$round < 3 && $violations > 0} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 20
     global_connect
     detailed_route {*}$arguments
+    write_db $build_dir/8_route.odb
+    set violations [check_antennas]
   }
-  check_antennas -report_file $build_dir/reports/8_antennas.txt
 
-  write_db $build_dir/8_route.odb
+  # antenna summary
+  # check_antennas -report_file stopped the run once after a clean detailed route, so the count is written here
+  set summary [open $build_dir/reports/8_antennas.txt w]
+  puts $summary "antenna violations after $round repair rounds: [check_antennas]"
+  close $summary
 } else {
   utl::error FLW 60 "ROUTE_STEP is '$step', not global or detailed"
 }

@@ -34,16 +34,16 @@ layout.read(os.path.join(platform, "gds", "sg13g2_stdcell.gds"))
 layout.read(os.path.join(sram, "gds", sram_master + ".gds"))
 
 # pins on the drawing datatype
-# the map puts pin shapes on datatype 2 only, which the kit's decks do not read as metal
+# the kit's decks read metal on datatype 0 only, so any pin shape that the map put on datatype 2 alone is copied
 copied = 0
 for layer in (8, 10, 30, 50, 67, 126):
     pin = layout.find_layer(layer, 2)
     if pin is None:
         continue
     drawing = layout.layer(layer, 0)
-    for shape in top.shapes(pin).each():
-        top.shapes(drawing).insert(shape)
-        copied += 1
+    missing = pya.Region(top.shapes(pin)) - pya.Region(top.shapes(drawing))
+    top.shapes(drawing).insert(missing)
+    copied += missing.count()
 print(f"copied {copied} pin shapes to the drawing datatype")
 
 # final layout
