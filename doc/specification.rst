@@ -175,7 +175,7 @@ Four clocks enter at pins on the north edge, and their generators are outside th
      - 8.3167
      - chip clock generator
      - channel capture, coarse counters, pairing, L1 write and read, matchers, clk_core part of trigger_unit, packer, derandomizer write side, clk_core side of both APB handshakes
-     - 9,831
+     - 8,235
    * - clk_bx
      - 24.9501
      - chip clock generator
@@ -291,7 +291,7 @@ Every gate is a ``clock_gate`` (sg13g2_slgcp_1) whose test enable is scan_en, so
      - configuration load, handshake idle
      - 2
 
-At a depth of 6 there are 291 gates, which clock 7,783 of the 9,831 clk_core flip-flops and 198 of the 240 pclk flip-flops.
+At the chosen depth of 4 there are 228 gates, which clock 6,382 of the 8,577 flip-flops of all four clocks (the synthesized netlist of the trial placement).
 
 Resets
 ~~~~~~
@@ -535,7 +535,7 @@ The slow figure of the SRAM pins is the middle of the 0.9 to 1.0 ns that SRAM ho
 
 Each pin's routed arrival must lie within 150 ps of its planned offset at both corners, as a project script measures. The planned offset plus the tolerance stays under the ceiling of 1.2 ns (1.10 ns for the SRAM pins and 0.55 ns for a late read-data register).
 
-Hold repairs caused by the offsets share one buffer budget with the clk_bx to clk_core boundary and scan shift. The whole budget is under 8% of standard-cell area. The flip-flops alone take at least 10,174 x 48.99 = 498,400 um2 at a depth of 6 (sg13g2_dfrbpq_1, before the scan swap), so 8% is at least 39,900 um2.
+Hold repairs caused by the offsets share one buffer budget with the clk_bx to clk_core boundary and scan shift. The whole budget is under 8% of standard-cell area. The flip-flops alone take at least 8,577 x 48.99 = 420,200 um2 at a depth of 4 (sg13g2_dfrbpq_1, before the scan swap), so 8% is at least 33,600 um2.
 
 .. list-table::
    :header-rows: 1
@@ -699,18 +699,18 @@ Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after the
 
    * - Chains
      - Clock
-     - Flip-flops at a depth of 6
+     - Flip-flops at a depth of 4
    * - scan_in[0] to scan_in[4], scan_out[0] to scan_out[4]
      - clk_core
-     - 9,831, about 1,970 a chain
+     - 8,235, 1,647 a chain
    * - scan_in[5], scan_out[5]
      - clk_bx
      - 17
    * - scan_in[6], scan_out[6]
      - clk_ro
-     - 86
+     - 85
    * - scan_in[7], scan_out[7]
      - pclk
      - 240
 
-scan_en selects the scan input of every scan flip-flop and opens every clock gate. scan_mode bypasses the reset synchronizers and the derandomizer's hold synchronizers, as described under Scan mode. In shift both are held high and every clock port runs at 20 MHz, so the longest chain loads in about 1,970 x 50 ns = 98.5 us. The scan ports are timed to half the period of their chain's clock in functional mode and to half the shift period in shift.
+scan_en selects the scan input of every scan flip-flop and opens every clock gate. scan_mode bypasses the reset synchronizers and the derandomizer's hold synchronizers, as described under Scan mode. In shift both are held high and every clock port runs at 20 MHz, so the longest chain loads in 1,647 x 50 ns = 82.4 us. The scan ports are timed to half the period of their chain's clock in functional mode and to half the shift period in shift.

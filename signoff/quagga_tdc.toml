@@ -22,6 +22,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# registers are word-aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words on word-aligned addresses, so the two low address bits select nothing"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -48,8 +54,9 @@ resets from the pins and holds them steady while it shifts."""
 # derandomizer pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_derandomizer.write_gray"]
-reason = "11-bit Gray write pointer into clk_ro through u_derandomizer.u_write_to_ro"
+from = ["u_derandomizer.write_gray", "u_derandomizer.write_pointer[10]"]
+reason = """11-bit Gray write pointer into clk_ro through u_derandomizer.u_write_to_ro. Its top bit equals the binary \
+pointer's top bit, so synthesis keeps one register for both"""
 
 [[crossing]]
 scheme = "synchroniser"
