@@ -290,6 +290,42 @@ if {$count > 0} {
 }
 delay_tree clk_bx [expr {max(0, round(($core_slow - $delayed_slow) / $stage_delay))}]
 
+# matcher registers at the mean
+# the schedule holds the matcher pointer and read-data registers to their clock's mean, but the tree builder
+# balances only its own estimate and leaves some of their leaves 0.15 to 0.2 ns late at slow. A leaf buffer that
+# clocks one of them more than 0.1 ns late is hung one level higher, past its parent buffer
+estimate_parasitics -placement
+set arrivals [sink_arrivals slow]
+set late_leaves {}
+foreach entry [dict get $arrivals clk_core] {
+  lassign $entry pin time
+  set row [schedule_row $schedule $pin]
+  if {![llength $row] || [string match */*_CLK [lindex $row 0]]} continue
+  set offset [expr {$time - [mean_register_arrival $arrivals clk_core] - [lindex $row 2]}]
+  if {$offset <= 0.1} continue
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      dict set late_leaves [[$term getInst] getName] [$term getInst]
+    }
+  }
+}
+set lifted 0
+dict for {name leaf} $late_leaves {
+  set input [[$leaf findITerm A] getNet]
+  set parent ""
+  foreach term [$input getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      set parent [$term getInst]
+    }
+  }
+  if {$parent eq ""} continue
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+  incr lifted
+}
+utl::info FLW 54 "$lifted leaf buffers of late matcher registers hung one level higher"
+
 # tree summary
 global_connect
 detailed_placement
