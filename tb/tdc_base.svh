@@ -4,6 +4,9 @@
   localparam bit [31:0] IDENTIFIER = 32'h5154_4443;
   localparam int EVENT_AGE_LIMIT = 768;
   localparam int SLICE_CYCLES = 256;
+  localparam int DISORDER_CYCLES = 96;
+  localparam int RETIRE_MARGIN = 4;
+  localparam int BANK_WORDS = 512;
   localparam real COPY_NS = 1600.0;
   localparam real RESET_MIN_NS = 250.0;
   localparam longint RO_PERIOD_PS = 12475;

@@ -37,6 +37,25 @@
     return count;
   endfunction
 
+  // most hits of one group leading within any span of the given length
+  function automatic int busiest_span(int g, int from_edge, int to_edge, int span);
+    int per_edge [];
+    int total;
+    int best;
+    per_edge = new[to_edge - from_edge + 1];
+    foreach (hits[i])
+      if (hits[i].epoch == core_epoch && hits[i].channel / 8 == g && hits[i].lead_edge >= from_edge && hits[i].lead_edge <= to_edge)
+        per_edge[hits[i].lead_edge - from_edge]++;
+    total = 0;
+    best = 0;
+    for (int e = 0; e < per_edge.size(); e++) begin
+      total += per_edge[e];
+      if (e >= span) total -= per_edge[e - span];
+      if (total > best) best = total;
+    end
+    return best;
+  endfunction
+
   // one hit per cycle from one group
   task automatic saturate_group(int g, int first, int cycles);
     for (int n = first; n < first + cycles; n++) begin
@@ -500,6 +519,15 @@
       wait_accept(b, index);
     end
 
+    // one reset just after the other, so that one side of the derandomizer leaves its hold while the
+    // other side still holds
+    for (int k = 0; k < 4; k++) begin
+      accepts_until(core_edge + random_range(200, 500), 40, 90);
+      pulse_resets(k % 2 == 0, k % 2 == 1, 1'b0, RESET_MIN_NS);
+      #(random_range(0, 20));
+      pulse_resets(k % 2 == 1, k % 2 == 0, 1'b0, RESET_MIN_NS);
+    end
+
     // all three together
     for (int k = 0; k < 3; k++) begin
       accepts_until(core_edge + random_range(200, 800), 40, 90);
@@ -757,6 +785,7 @@
     int index_a;
     int index_b;
     int dropped;
+    int busiest;
     counters_t value;
     start_run();
 
@@ -811,19 +840,26 @@
     if (trailers_with_error(17, 0.0) == 0) fail("no trailer flagged the lost edges");
     allowed_errors = 5'b00000;
 
-    // stalled readout
+    // stalled readout. Bank 2 is kept busy, so that its searches reach the age limit with the output FIFO
+    // full and wait there for room. Retirement must go on meanwhile, so the bank never holds more than
+    // the hits of one retention span and drops none.
+    traffic_gaps(group_channels(2), 12, 20);
     accepts_until(core_edge + 300, 35, 50);
     allowed_errors = 5'b01001;
     miss_from = $realtime;
     miss_until = 1.0e18;
     ready_mode = 0;
     stall_start = core_edge;
-    accepts_until(stall_start + 3000, 12, 20);
+    accepts_until(stall_start + 5000, 12, 20);
     ready_mode = 1;
     accepts_until(core_edge + 3600, 80, 120);
     miss_until = $realtime;
+    traffic_gaps(group_channels(2), 40, 60);
     accepts_until(core_edge + 2000, 35, 50);
     drain(80000.0);
+    busiest = busiest_span(2, stall_start - 1000, core_edge, EVENT_AGE_LIMIT + 300 + DISORDER_CYCLES + RETIRE_MARGIN);
+    note($sformatf("stalled readout: at most %0d hits of bank 2 within one retention span", busiest));
+    if (busiest >= BANK_WORDS) fail("bench: bank 2 was offered more hits than it holds within one retention span");
     dropped = skipped_accepts(core_epoch, 0.0, 1.0e18);
     note($sformatf("stalled readout: %0d accepts dropped, %0d frames ended at the age limit", dropped, frames_with_error(15, core_epoch)));
     if (frames_with_error(15, core_epoch) == 0) fail("no frame of the stalled readout reached the age limit");
