@@ -29,15 +29,30 @@ $(BUILD)/stamps/route: $(BUILD)/7_groute.odb flow/setup.tcl flow/route.tcl const
 $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 	ROUTE_STEP=detailed $(BACKEND) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
+# timing repair on the routed design
+# setup and hold are repaired with extracted parasitics, and only the nets of changed cells are routed again;
+# a design that already meets timing passes through unchanged
+.PHONY: eco
+eco: $(BUILD)/8_eco.odb
+
+$(BUILD)/stamps/eco: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
+	ECO_STEP=extract $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
+	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+
 # fill, final database, DEF, netlist, parasitics and GDS
 .PHONY: finish
 finish: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.gds
 
-$(BUILD)/stamps/finish: $(BUILD)/8_route.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/finish: $(BUILD)/8_eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef &: $(BUILD)/stamps/finish
 	$(BACKEND) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/9_final.def \
+		-rd png_file=$(BUILD)/reports/9_final.png -rd width=1100 -rd height=520
 
 $(BUILD)/stamps/gds: $(BUILD)/9_final.def flow/stream_gds.py FORCE
 	$(stamp)

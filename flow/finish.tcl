@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
 prepare_timing
 
@@ -18,5 +18,6 @@ write_verilog $build_dir/9_final.v
 
 # parasitics
 # the kit's extraction rules, for the project's own clock and schedule measurements
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
