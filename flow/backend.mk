@@ -35,7 +35,7 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 
-$(BUILD)/stamps/eco: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/eco: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl flow/scale_spef.py constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
