@@ -579,6 +579,11 @@ The outline is a rectangle with its long side south. The core area is
 
 where the cell area is that of the synthesized netlist without the buffers that ABC inserted. The core is 2.2 times as wide as it is high, with the width rounded up to the 0.48 um site and the height to the 3.78 um row. The three macro columns need 3 x 685.49 + 2 x 120 = 2,296.5 um. When the formula gives a core narrower than 2,300 um the width is raised to 2,300 um and the height is kept, so the utilization falls below 53%. The die extends 9.60 um beyond the core at the east and west and 7.56 um at the north and south, and carries no power ring. The first synthesis sets the die size and the utilization, and the floorplan step reports them in reports/floorplan.txt of its build.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at the netlist of the first full pass (see RTL freeze below). Its synthesized cell area without ABC buffers is 624,085 um2, and with the six macros (903,901 um2) the formula gives a core of 2,518.4 x 1,144.7 um, which rounds to 2,518.56 x 1,145.34 um on the site and row grid. The die is 2,537.76 x 1,160.46 um (2,944,995 um2) and the starting utilization is 53.0%. The floorplan step reports these figures for every build, and the floorplan check fails when the outline does not follow the formula.
+
 Macros and bands
 ~~~~~~~~~~~~~~~~
 
@@ -714,3 +719,10 @@ Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after the
      - 240
 
 scan_en selects the scan input of every scan flip-flop and opens every clock gate. scan_mode bypasses the reset synchronizers and the derandomizer's hold synchronizers, as described under Scan mode. In shift both are held high and every clock port runs at 20 MHz, so the longest chain loads in 1,647 x 50 ns = 82.4 us. The scan ports are timed to half the period of their chain's clock in functional mode and to half the shift period in shift.
+
+RTL freeze
+----------
+
+The RTL is frozen. The sources in rtl/ are those of commit 77f7955, the first to pass the testbench, coverage and mutants together, and the first full pass to GDS was built from them. The routed runs called for no RTL change: every miss they showed lies in the clock tree, the repair stages or the limits of the tools, as the run records describe. The outline above is fixed from the frozen netlist.
+
+A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit message, and brings a new synthesis and a new outline by the same formula.

@@ -21,12 +21,13 @@ set ::clock_tree_built 1
 prepare_timing
 set block [ord::get_db_block]
 
-# routing layers, as in the routing stage
+# routing layers
+# the incremental global route counts the detailed wires already in place, so the lower layers hold back less
+# capacity than in the routing stage; with the routing stage's figures it reported congestion (GRT-0116)
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal1 0.65
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal1-Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 # extracted parasitics at both corners
 foreach corner {slow fast} {
@@ -48,8 +49,11 @@ proc timing_summary {stage} {
 timing_summary 8_eco_before
 
 # electrical limits
-# the kit's fanout limit of 8 binds every net, clock nets too
+# the kit's fanout limit of 8 binds every net, clock nets too. The repair also holds slews to 0.8 ns, well inside
+# Liberty's 2.5 ns: the routed matcher paths carried nets of 0.2 to 0.27 pF with 1.3 ns slews that Liberty allows
+# and setup does not
 set_max_fanout 8 [current_design]
+set_max_transition 0.8 [current_design]
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
@@ -118,11 +122,16 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # legalization of the new and resized cells
 # the cells that the repair left alone are locked, so that only new and resized cells move and few nets lose
 # their wires
+# a resized cell may move even where it was fixed, such as a hit input register beside its pin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ni {PLACED FIRM} || [[$inst getMaster] isBlock]} continue
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -162,15 +171,30 @@ dict for {name net} $touched {
 utl::info FLW 71 "[dict size $touched] nets routed again after the repair"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
 
-# antennas on the rerouted nets
-# diodes go in on the global routes, as in the routing stage: a second detailed route after a repair stops on
-# guides that the incremental global route left congested (DRT-0352)
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
 detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
+
+# antennas on the rerouted nets
+# one repair round after the detailed route. Diodes put in on the incremental global route, before it, moved
+# detailed wires off the grid and left 134,000 router violations; a failed round leaves the design as routed
+set violations [check_antennas]
+set rounds 0
+if {$violations > 0} {
+  write_db $build_dir/8_eco_unrepaired.odb
+  if {[catch {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
+  } message]} {
+    utl::warn FLW 74 "antenna round failed ($message); the design is kept as routed before it"
+    file copy -force $build_dir/8_eco_unrepaired.odb $build_dir/8_eco.odb
+    exit
+  } else {
+    set rounds 1
+  }
+  set violations [check_antennas]
+}
 set summary [open $build_dir/reports/8_eco_antennas.txt w]
-puts $summary "antenna violations after the repair: [check_antennas]"
+puts $summary "antenna violations after $rounds repair rounds: $violations"
 close $summary
 
 # result

@@ -71,9 +71,11 @@ if {$cell_area == 0.0 || $macro_area == 0.0} {
   lappend notes [format "starting utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
     $starting $cell_area $macro_area $core_width $core_height]
 }
+# placed utilization counts macros and logic, not fill
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]]} continue
   set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 lappend notes [format "placed utilization %.1f%%" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
@@ -305,8 +307,8 @@ if {[dict exists $placed north]} {
 }
 
 # hit input registers
-# the register behind each hit pin, through its port buffer, lies within 150 um of the pin (Manhattan, centre to
-# centre), as the hit-input budget assumes
+# the register behind each hit pin, through its port buffer and any hold delay cells, lies within 150 um of the
+# pin (Manhattan, centre to centre), as the hit-input budget assumes; antenna diodes are no load
 proc port_registers {term} {
   set registers {}
   set nets [list [$term getNet]]
@@ -316,9 +318,12 @@ proc port_registers {term} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
-      if {[[$inst getMaster] isSequential]} {
+      set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} {
+        continue
+      } elseif {[[$inst getMaster] isSequential]} {
         lappend registers $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
