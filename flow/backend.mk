@@ -30,17 +30,26 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 	ROUTE_STEP=detailed $(BACKEND) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
 # timing repair on the routed design
-# setup and hold are repaired with extracted parasitics, and only the nets of changed cells are routed again;
-# a design that already meets timing passes through unchanged
+# setup, hold and the electrical limits are repaired with extracted parasitics, and only the nets of changed
+# cells are routed again; a design that already meets them passes through unchanged. The second round sees the
+# routes that the first one made, which detour around the macros more than its estimates allow
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/scale_spef.py constraints/func.sdc
 
-$(BUILD)/stamps/eco: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl flow/scale_spef.py constraints/func.sdc FORCE
+$(BUILD)/stamps/eco1: $(BUILD)/8_route.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/8_eco1.odb: $(BUILD)/stamps/eco1
+	ECO_STEP=extract ECO_FROM=8_route ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1_extract.log
+	ECO_STEP=repair ECO_FROM=8_route ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1.log
+
+$(BUILD)/stamps/eco: $(BUILD)/8_eco1.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
-	ECO_STEP=extract $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
-	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	ECO_STEP=extract ECO_FROM=8_eco1 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco1 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
 # fill, final database, DEF, netlist, parasitics and GDS
 .PHONY: finish

@@ -1,25 +1,46 @@
-source flow/setup.tcl
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 
 # extraction
 # a session of its own, because extract_parasitics drops the router's patches from the database in memory
 if {$::env(ECO_STEP) eq "extract"} {
-  read_db $build_dir/8_route.odb
+  read_db $build_dir/$from.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/8_route.spef
+  write_spef $build_dir/$from.spef
   exit
 }
 
-# corner parasitics
-# sign-off reads the nominal rules at 1.12 times their capacitance at slow and 0.88 times at fast
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  exec python3 flow/scale_spef.py $build_dir/8_route.spef $build_dir/8_route_$corner.spef $factor
+# corners
+# sign-off reads the nominal rules at 1.12 times their capacitance at slow and 0.88 times at fast. The typical
+# corner is repaired too, since hold on the hit inputs is shortest there: the clock's insertion delay grows more
+# than the input path from fast to typical
+define_corners slow typ fast
+foreach {corner cells sram factor} {
+  slow slow_1p08V_125C slow_1p08V_125C 1.12
+  typ typ_1p20V_25C typ_1p20V_25C 1.0
+  fast fast_1p32V_m40C fast_1p32V_m55C 0.88
+} {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $sram_dir/lib/${sram_master}_$sram.lib
+  exec python3 flow/scale_spef.py $build_dir/$from.spef $build_dir/${from}_$corner.spef $factor
 }
 
-read_db $build_dir/8_route.odb
-set ::clock_tree_built 1
-prepare_timing
+read_db $build_dir/$from.odb
 set block [ord::get_db_block]
+
+# constraints
+# as in the other stages: clock gates and cells without scan twins stay out, and scan_en is left free so that
+# shift paths are repaired too
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
 
 # routing layers
 # the incremental global route counts the detailed wires already in place, so the lower layers hold back less
@@ -29,9 +50,9 @@ set_global_routing_layer_adjustment Metal1-Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
-# extracted parasitics at both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_route_$corner.spef
+# extracted parasitics at every corner
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $build_dir/${from}_$corner.spef
 }
 
 proc timing_summary {stage} {
@@ -43,10 +64,11 @@ proc timing_summary {stage} {
   report_tns -min -digits 3
   report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner typ -fields {slew cap fanout} -digits 3
   sta::redirect_file_end
   puts [exec head -4 $file]
 }
-timing_summary 8_eco_before
+timing_summary ${to}_before
 
 # electrical limits
 # the kit's fanout limit of 8 binds every net, clock nets too. The repair also holds slews to 0.8 ns, well inside
@@ -62,7 +84,7 @@ proc electrical_misses {} {
 # the stage changes nothing when the routed design already meets timing and the electrical limits
 if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0 && [electrical_misses] == 0} {
   utl::info FLW 70 "routed design meets setup and hold with extracted parasitics; no ECO"
-  file copy -force $build_dir/8_route.odb $build_dir/8_eco.odb
+  file copy -force $build_dir/$from.odb $build_dir/$to.odb
   exit
 }
 
@@ -169,9 +191,9 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 71 "[dict size $touched] nets routed again after the repair"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${to}_congestion.rpt
 
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
 
 # antennas on the rerouted nets
 # one repair round after the detailed route. Diodes put in on the incremental global route, before it, moved
@@ -179,34 +201,34 @@ detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
 set violations [check_antennas]
 set rounds 0
 if {$violations > 0} {
-  write_db $build_dir/8_eco_unrepaired.odb
+  write_db $build_dir/${to}_unrepaired.odb
   if {[catch {
     repair_antennas sg13g2_antennanp -ratio_margin 20
     global_connect
-    detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
   } message]} {
     utl::warn FLW 74 "antenna round failed ($message); the design is kept as routed before it"
-    file copy -force $build_dir/8_eco_unrepaired.odb $build_dir/8_eco.odb
+    file copy -force $build_dir/${to}_unrepaired.odb $build_dir/$to.odb
     exit
   } else {
     set rounds 1
   }
   set violations [check_antennas]
 }
-set summary [open $build_dir/reports/8_eco_antennas.txt w]
+set summary [open $build_dir/reports/${to}_antennas.txt w]
 puts $summary "antenna violations after $rounds repair rounds: $violations"
 close $summary
 
 # result
 # the database is written first, since the extraction for the report drops the router's patches
-write_db $build_dir/8_eco.odb
+write_db $build_dir/$to.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_eco.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  exec python3 flow/scale_spef.py $build_dir/8_eco.spef $build_dir/8_eco_$corner.spef $factor
-  read_spef -corner $corner $build_dir/8_eco_$corner.spef
+write_spef $build_dir/$to.spef
+foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+  exec python3 flow/scale_spef.py $build_dir/$to.spef $build_dir/${to}_$corner.spef $factor
+  read_spef -corner $corner $build_dir/${to}_$corner.spef
 }
-timing_summary 8_eco_after
+timing_summary ${to}_after
 utl::info FLW 73 "after the repair: [electrical_misses] slew, capacitance and fanout misses"
 

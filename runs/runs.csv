@@ -7,3 +7,9 @@ place_d4,bc7f5c0,4,global placement,0.237,0.000,-0.700,,,624070,ideal clocks; no
 place_d4,bc7f5c0,4,detailed placement,0.211,0.000,-0.704,,,624070,ideal clocks; recovery -0.050 ns
 place_d4_port_registers,936f6e6,4,global placement,0.053,0.000,,,,,hit input registers fixed beside their pins
 place_d4_port_registers,936f6e6,4,detailed placement,0.082,0.000,-0.70,,,,worst hit pin to register 32.1 um; ideal clocks
+cts_first,b0334c2,4,clock tree,0.135,0.000,,,,,placement estimates; 107 scheduled-pin misses (matcher registers late)
+cts_lift,7818852,4,clock tree,0.166,0.000,,,,,placement estimates; scheduled pins within 150 ps; clk_core skew 0.552 ns
+route_first,7818852,4,global route,-0.076,-0.198,-0.021,0,,,estimates after repair; 4.18 m of wire
+route_first,7818852,4,detailed route,-2.201,-133.7,-0.146,0,0,948998,sign-off extraction with max RC; 41 slew and 18 fanout misses; no repair after routing
+eco_one_round,c293f29,4,routed repair,-2.033,-21.5,-0.157,0,0,,one round; nets between matchers and SRAMs detour around the lower macros
+eco_second_round_trial,c293f29,4,routed repair,-0.244,-1.16,0.030,0,0,,second round on the first round's routes (trial folder); setup and hold at slow and fast only
