@@ -565,7 +565,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
      - 8.0%
      - the limit is under 8%
 
-Routed arrivals and the hold buffer area are added to this section once the clock tree is built.
+At placement estimates the clock-tree stage met the schedule: the SRAM clock pins were 0.91 to 1.02 ns early at slow and 0.40 to 0.47 ns at fast, and the matcher registers at most 0.145 ns late. The routed design of the first full pass misses it. Its SRAM clock pins are 1.00 to 1.47 ns early at slow and 0.44 to 0.81 ns at fast, and the matcher registers 0.29 to 0.50 ns late, because clock routes to the leaves between and beside the macros detour around them, which the tree's estimates do not see. The hold buffers of that design take 4.95% (2,987 buffers, 48,769 of 984,974 um2) of the standard-cell area. The misses stand in the pending list with their figures, and the run records give the detail.
 
 Floorplan
 ---------
@@ -723,6 +723,6 @@ scan_en selects the scan input of every scan flip-flop and opens every clock gat
 RTL freeze
 ----------
 
-The RTL is frozen. The sources in rtl/ are those of commit 77f7955, the first to pass the testbench, coverage and mutants together, and the first full pass to GDS was built from them. The routed runs called for no RTL change: every miss they showed lies in the clock tree, the repair stages or the limits of the tools, as the run records describe. The outline above is fixed from the frozen netlist.
+The RTL is frozen. The sources in rtl/ are those of commit 77f7955, the first to pass the testbench, coverage and mutants together, and the first full pass to GDS was built from them. The routed runs have called for no RTL change so far. The misses they show lie in the clock tree, in nets that detour around the macros and in the order in which the repair stage reads its constraints, as the run records describe. The outline above is fixed from the frozen netlist.
 
 A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit message, and brings a new synthesis and a new outline by the same formula.

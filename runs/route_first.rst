@@ -56,3 +56,79 @@ Three attempts at the stage failed before it ran through, each for its own reaso
    * - fourth
      - ``[ERROR DPL-0033] detailed placement checks failed``, 92 overlaps among hit input registers
      - resized registers that the global-placement stage had fixed beside their pins could not move. Resized cells are now free to move
+
+Two repair rounds and the whole run at b18747b
+----------------------------------------------
+
+One round of repair left the worst setup path at -2.033 ns: the nets that it rerouted, between the matchers and their SRAMs, detour around the lower macros (979 um routed for 403 um of bounding box on one of them), which its estimates did not foresee. A second round on the first round's routes sees those detours. Tried in a scratch folder, it took setup to -0.244 ns, and the flow now runs two rounds, each also at the typical corner. The whole ``signoff run --record`` on the result (build from commit b18747b) ended SIGNOFF OPEN, with every function, logic, layout and deck check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - routed, no repair
+     - one round (c293f29)
+     - two rounds (b18747b)
+   * - setup, func, slow
+     - -2.201 ns, 222 endpoints
+     - -2.033 ns, 70
+     - -0.244 ns, 12
+   * - hold, func, fast
+     - -0.146 ns, 890
+     - -0.157 ns, 437
+     - -0.088 ns, 385
+   * - hold, func, typical
+     - -0.053 ns, 52
+     - -0.057 ns, 157
+     - -0.040 ns, 102
+   * - slew misses at slow
+     - 41
+     - 19
+     - 17
+   * - capacitance misses at slow
+     - 7
+     - 5
+     - 3
+   * - fanout misses
+     - 18
+     - 0
+     - 0
+   * - antenna nets
+     - 0
+     - 3
+     - 1
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+In shift mode setup passes at every corner, since every clock runs at 50 ns, and hold is the same as in func. Recovery and removal pass in both modes after the repair.
+
+Remaining misses and their causes
+---------------------------------
+
+Hold at fast and typical, nearly all on hit inputs:
+
+::
+
+   fail hold/func/fast_1p32V_m40C: -0.087931 ns (at least 0), hit_lead_fine[130] to gen_channel[26].u_capture.lead_fine_sample[0]$_DFF_PN0_/D; 385 of 17519 endpoints miss
+
+The port budgets count from a reference register chosen at the clock's mean arrival when the constraints are read. Sign-off reads them after its parasitics, and the repair stage read them before, so the two took different reference registers. Read the repair's way, this path has +0.23 ns of hold; read the sign-off way, -0.09 ns, the figure sign-off reports. The repair must read the parasitics before the constraints. The clock-tree and routing stages read the constraints before their estimates in the same way.
+
+Clock tree, measured by the project's scripts on the final extraction (nominal capacitance):
+
+::
+
+   miss: func slow clk_core: insertion delay 2.947 ns over 2.7 ns
+   miss: func slow clk_core: skew 1.041 ns over 0.6 ns
+   SKEW SCHEDULE CHECK FAILED: 690 misses
+
+At placement estimates the tree had 2.094 ns of insertion delay and 0.552 ns of skew, and every scheduled pin met its tolerance (runs/cts_schedule.rst). Routed, the mean clk_core arrival moved from 1.79 to 2.25 ns at slow, the SRAM clock pins came out 1.00 to 1.47 ns early and the matcher registers 0.29 to 0.50 ns late. The leaves between the macro columns and in the channels are reached only around or over the macros, where Metal1 to Metal4 are blocked and the clock layers leave Metal5 alone, and the tree's estimates do not see those detours. The same detours put 23 port registers more than 0.5 ns from the clk_core mean in sign-off's clocks check.
+
+Setup at slow stays at -0.244 ns on twelve matcher paths from the read-data register to a FIFO clock-gate enable, and the slew and capacitance misses sit on SRAM pins whose nets cross a macro.
+
+Not run: the stricter antenna deck of the closing notes on the final GDS.
+
+.. image:: images/final.png
+
+The final layout of b18747b: the three macro columns with their channels, the south band of capture and pairing, and fill in green.
