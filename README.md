@@ -8,7 +8,7 @@ The picture is the final layout of commit b18747b: three macro columns (L1 banks
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification, RTL freeze). The whole flow runs from a clean checkout to GDS, and the last whole `signoff run` (commit b18747b) ended SIGNOFF OPEN: 25 checks pass and four stay open. Every function, logic, layout and deck check passes: bench, coverage, mutants, gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, DRC, LVS, power and IR drop. Still open, each with its figure in `signoff/pending`:
+The design is **not signed off**. The RTL is frozen (see the specification, RTL freeze). The whole flow runs from a clean checkout to GDS, and the last whole `signoff run` (commit b18747b) ended SIGNOFF OPEN: 25 checks pass and four stay open. These pass: bench, coverage, mutants, gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics and the constraint checks. Still open, each with its figure in `signoff/pending`:
 
 - slack: setup -0.244 ns at slow on 12 matcher paths; hold -0.088 ns at fast (385 endpoints) and -0.040 ns at typical (102), nearly all hit inputs, because the routed-design repair reads its constraints before its parasitics and so takes its port budgets from another reference register than sign-off does;
 - clocks: 23 clk_core port registers more than 0.5 ns from the clock's mean at slow (worst 0.714 ns), and one clock pin at 210 ps slew at typical;
