@@ -129,6 +129,32 @@ Setup at slow stays at -0.244 ns on twelve matcher paths from the read-data regi
 
 Not run: the stricter antenna deck of the closing notes on the final GDS.
 
+Trial: the repair reading its constraints after the parasitics
+---------------------------------------------------------------
+
+The reordering was tried on the same routed database in a scratch folder, both rounds, with eight threads instead of the flow's six. Measured the way sign-off reads the design (parasitics at 1.12 and 0.88 times, then the constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b18747b (sign-off)
+     - trial
+   * - setup, slow
+     - -0.244 ns, 12 endpoints, TNS -1.157 ns
+     - -0.51 ns, 41 endpoints, TNS -6.119 ns (worst gen_group[2].u_l1_bank.u_sram.u_macro/B_MEN)
+   * - hold, typical and fast
+     - -0.040 and -0.088 ns, 102 and 385 endpoints
+     - met at every corner (worst +0.05 ns)
+   * - hold buffers added by the first round
+     - 964
+     - 1,349
+   * - antenna nets after the repair
+     - 1
+     - 2
+
+The reordering clears every hold miss but costs setup: the 385 extra delay cells crowd the south band and the channels, and the SRAM enable and address nets of bank 2 lengthen. It is therefore not in the committed flow yet. It belongs with the channel and clock-route work above, so that both land in one run that sign-off records.
+
 .. image:: images/final.png
 
 The final layout of b18747b: the three macro columns with their channels, the south band of capture and pairing, and fill in green.

@@ -14,3 +14,4 @@ route_first,7818852,4,detailed route,-2.201,-133.7,-0.146,0,0,948998,sign-off ex
 eco_one_round,c293f29,4,routed repair,-2.033,-21.5,-0.157,0,0,,one round; nets between matchers and SRAMs detour around the lower macros
 eco_second_round_trial,c293f29,4,routed repair,-0.244,-1.16,0.030,0,0,,second round on the first round's routes (trial folder); setup and hold at slow and fast only
 final_two_rounds,b18747b,4,GDS and whole sign-off,-0.244,-1.157,-0.088,0,0,984974,SIGNOFF OPEN; 25 checks pass; DRC 0; LVS clean; IR 0.125%; open slack clocks electrical antenna
+eco_order_trial,2412f09,4,routed repair,-0.51,-6.119,0.047,0,0,,trial folder; constraints read after the parasitics; hold met at every corner; not in the committed flow
