@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 
 Severity is high for a fault that loses or corrupts data without a flag, or that misses an exit criterion, and medium for one that fails a measurement or leaves too little margin.
 
-Runs named in the table are runs of the top-level testbench, each selected by its test name (the orbit run is +test=orbit) and all run by ``signoff run signoff/quagga_tdc.toml --only bench``. A run passes when it ends with BENCH PASS. Model cases are the hand-worked cases in tests/cases, checked against the reference model by ``python3 model/test_model.py``, which also checks the retirement rule for S2 and S3. Rows R8 to R11 are covered by flow runs and project scripts, whose results are kept as run records in runs/. The status gives the result and the commit at which it was obtained. "Routed design not yet measured" means that the check needs the routed design and has not been made on it. A failing case that no run reproduces is stated as such, even where the runs that come closest pass.
+Runs named in the table are runs of the top-level testbench, each selected by its test name (the orbit run is +test=orbit) and all run by ``signoff run signoff/quagga_tdc.toml --only bench``. A run passes when it ends with BENCH PASS. Model cases are the hand-worked cases in tests/cases, checked against the reference model by ``python3 model/test_model.py``, which also checks the retirement rule for S2 and S3. Rows R8 to R11 are covered by flow runs and project scripts, whose results are kept as run records in runs/. The status gives the result and the commit at which it was obtained. A failing case that no run reproduces is stated as such, even where the runs that come closest pass.
 
 Review findings
 ---------------
@@ -79,13 +79,13 @@ Review findings
      - medium
      - The skew schedule gives each pin's offset at the slow and at the fast corner, and hold budgets use the fast figure.
      - scheduled-arrival script at both corners on the routed design
-     - Routed design not yet measured.
+     - Fails on the routed design of b18747b: 690 scheduled pins outside 150 ps. The SRAM clock pins are 1.00 to 1.47 ns early at slow and 0.44 to 0.81 ns at fast, and the matcher registers 0.29 to 0.50 ns late, because routed clock nets detour around the macros. At placement estimates every pin met its figure at both corners (the run records of the clock trees and of the first routed pass).
    * - R11
      - SRAM hold was understated. At realistic clock transitions DIN needs 1.07 ns and ADDR 1.00 ns of hold at slow, against 0.36 ns clock to output of a scan flop, so a 0.6 ns early SRAM clock leaves every input 0.08 to 0.18 ns short.
      - medium
      - SRAM clock pins are placed 0.9 to 1.0 ns early at slow, and inputs that still miss hold get delay cells from the hold-buffer budget.
      - sign-off hold at slow and fast on the routed design; hold-buffer area script
-     - Routed design not yet measured.
+     - Passes on the routed design of b18747b: sign-off hold on every SRAM input at slow, typical and fast, worst +0.255 ns, with hold buffers at 4.95% of standard-cell area (the run record of the first routed pass).
    * - S1
      - A leading edge whose trailing edge is lost enters the bank thousands of cycles late. With offset 300, width 60, D of 60 and a hit every 50 cycles, the lead at 100 is pending, its trailing edge finds the edge FIFO full, and the next edge of the channel, at 2,400, carries the lost flag and closes the hit. Time 100 is then written at 2,400, looks like a future time modulo 4,096, searches stop on it and retirement stays a lap late.
      - high
