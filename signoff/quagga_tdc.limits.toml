@@ -100,3 +100,8 @@ min = 40.08
 [[goal]]
 figure = "bench_l1a_latency_cycles"
 max = 10
+
+# outline frozen with the RTL: 2,537.76 x 1,160.46 um die from the 53% starting-utilization formula
+[[goal]]
+figure = "die_area_um2"
+max = 2945000
