@@ -15,7 +15,8 @@ endif
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
-SOURCES = design.json $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SOURCES = $(BUILD)/stamps/design_files \
+	$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: FORCE
 FORCE:
@@ -29,6 +30,13 @@ define stamp
 endef
 
 # synthesis
+# only the top and the file list of design.json count, so that a change to the testbench entries leaves
+# synthesis alone
+$(BUILD)/stamps/design_files: FORCE
+	@mkdir -p $(dir $@)
+	@python3 -c 'import json; design = json.load(open("design.json")); print(design["top"]); print("\n".join(design["files"]))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: synth
 synth: $(BUILD)/1_synth.v
 

@@ -10,12 +10,86 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/scan_stitch.tcl
 
 # clock wires
-# the router keeps clock nets on Metal4 and Metal5, whose resistance is a quarter of the lower layers', and the
-# tree is sized for that
-set_wire_rc -clock -layers {Metal4 Metal5}
+# the trunk nets get twice the width and spacing
+clock_wires
+create_ndr -name clock_trunk -width {Metal2:Metal5 0.40} -spacing {Metal2:Metal5 0.42}
 
-# sram clock pins
-# every SRAM clock pin is scheduled early, so it is taken off its clock net here and tapped from the finished tree
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# floorplan geometry
+# macro columns from west to east, the channel between the two macro rows, and the bands south and north of them
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set columns {}
+set lower_top 0.0
+set lower_bottom 1e9
+set upper_bottom 1e9
+set upper_top 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict set columns [microns [$box xMin]] [microns [$box xMax]]
+  if {[$inst getOrient] eq "MX"} {
+    set lower_bottom [expr {min($lower_bottom, [microns [$box yMin]])}]
+    set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
+    set upper_top [expr {max($upper_top, [microns [$box yMax]])}]
+  }
+}
+set columns [lsort -real -stride 2 -index 0 $columns]
+set column_spans {}
+foreach {x0 x1} $columns {
+  lappend column_spans [list $x0 $x1]
+}
+set gap_spans {}
+for {set index 0} {$index < [llength $column_spans] - 1} {incr index} {
+  lappend gap_spans [list [lindex $column_spans $index 1] [lindex $column_spans [expr {$index + 1}] 0]]
+}
+set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+
+# clock lanes
+# the column gaps become an exclusive region whose group takes only the trunk buffers placed below, so that the
+# trunk crosses the macro rows without detours while logic and repair buffers stay out, as the hard blockages
+# kept them out during placement
+set lanes [odb::dbRegion_create $block clock_lanes]
+$lanes setRegionType EXCLUSIVE
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  odb::dbBox_create $lanes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBlockage_destroy $blockage
+}
+set lane_group [odb::dbGroup_create $lanes clock_lanes]
+
+# buffer on the nearest legal site
+# a buffer inside a gap joins the lane group
+set site_width 0.48
+set row_height 3.78
+proc place_buffer {name cell x y input} {
+  set x [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
+  set y [expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  foreach span $::gap_spans {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1] && $y > $::lower_bottom && $y < $::upper_top} {
+      $::lane_group addInst $inst
+    }
+  }
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# scheduled SRAM clock pins
+# they come off their clock nets here and are branched from the trunk once the trees are built
 set schedule [read_schedule flow/skew_schedule.txt]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -36,23 +110,239 @@ if {[llength $sram_pins] != 12} {
   utl::error FLW 51 "found [llength $sram_pins] scheduled SRAM clock pins, expected 12"
 }
 
-# clock trees
-# IHP's fanout limit of 8 binds clock nets too, so a leaf cluster takes 8 sinks at most; buffers 400 um apart on
-# the upper layers keep the insertion delay low. The obstruction-aware mode is turned off because it moved the
-# leaf buffers of channel registers to the far edge of the upper macro, 300 um from their sinks; the legalizer
-# puts them in the channel instead
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-  -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -no_obstruction_aware -repair_clock_nets -apply_ndr none
+# clk_core trunk
+# the root buffer stands at the clk_core pin; one trunk runs along the north band to the top of each gap and down
+# its lane, with a driver at the channel and one at the south band
+set core_net [[$block findBTerm clk_core] getNet]
+set core_sinks [$core_net getITerms]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set north_y [expr {$core_y1 - $row_height}]
+set root_net [place_buffer clk_core_root sg13g2_buf_16 [microns [$pin_box xMin]] $north_y $core_net]
+set trunk_nets [list $root_net]
+set feeders {}
+foreach span $gap_spans side {west east} {
+  set x [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+  set top_net [place_buffer clk_core_${side}_top sg13g2_buf_16 $x $north_y $root_net]
+  set channel_net [place_buffer clk_core_${side}_channel sg13g2_buf_16 $x $channel_y $top_net]
+  set south_net [place_buffer clk_core_${side}_south sg13g2_buf_16 $x [expr {$lower_bottom - $row_height}] \
+    $channel_net]
+  lappend trunk_nets $top_net $channel_net $south_net
+  dict set feeders $side channel $channel_net
+  dict set feeders $side south $south_net
+}
+
+# clk_core regions
+# the north band, each column's channel (the middle one in two halves, one to each gap) and four columns of the
+# south band; every region has one driver for its registers and one for its clock gates
+proc core_region {x y} {
+  if {$y > $::upper_top} {
+    return north
+  }
+  if {$y > $::lower_top && $y < $::upper_bottom} {
+    set middle [lindex $::column_spans 1]
+    if {$x < [lindex $::gap_spans 0 1]} {
+      return channel_west
+    }
+    if {$x > [lindex $::gap_spans 1 0]} {
+      return channel_east
+    }
+    return [expr {$x < ([lindex $middle 0] + [lindex $middle 1]) / 2 ? "channel_middle_west" : "channel_middle_east"}]
+  }
+  set quarter [expr {min(3, int(4 * ($x - $::core_x0) / ($::core_x1 - $::core_x0)))}]
+  return south_$quarter
+}
+set region_feeder [dict create north $root_net \
+  channel_west [dict get $feeders west channel] channel_middle_west [dict get $feeders west channel] \
+  channel_middle_east [dict get $feeders east channel] channel_east [dict get $feeders east channel] \
+  south_0 [dict get $feeders west south] south_1 [dict get $feeders west south] \
+  south_2 [dict get $feeders east south] south_3 [dict get $feeders east south]]
+
+# one driver for the registers and one for the clock gates of each region, at the centre of their sinks
+set subtrees {}
+proc region_drivers {clock region terms feeder} {
+  foreach kind {registers gates} {
+    set sinks {}
+    foreach term $terms {
+      set gate [regexp {^sg13g2_s?lgcp_} [[[$term getInst] getMaster] getName]]
+      if {$gate == ($kind eq "gates")} {
+        lappend sinks $term
+      }
+    }
+    if {![llength $sinks]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $sinks {
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set name ${clock}_${region}_$kind
+    set net [place_buffer $name sg13g2_buf_16 [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] \
+      $feeder]
+    foreach term $sinks {
+      $term disconnect
+      $term connect $net
+    }
+    dict set ::subtrees $name [list $net [llength $sinks] $clock]
+    utl::info FLW 55 [format "%-40s %5d sinks" $name [llength $sinks]]
+  }
+}
+
+set region_sinks {}
+foreach term $core_sinks {
+  lassign [[$term getInst] getLocation] x y
+  dict lappend region_sinks [core_region [microns $x] [microns $y]] $term
+}
+foreach region [lsort [dict keys $region_sinks]] {
+  region_drivers clk_core $region [dict get $region_sinks $region] [dict get $region_feeder $region]
+}
+
+# other clocks
+# clk_bx, clk_ro and pclk clock small areas near their pins, so each is one region fed from its pin
+foreach clock {clk_bx clk_ro pclk} {
+  set net [[$block findBTerm $clock] getNet]
+  region_drivers $clock all [$net getITerms] $net
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach name [dict keys $subtrees] {
+  set net [[$block findInst $name] findITerm A]
+  assign_ndr -ndr clock_trunk -net [[$net getNet] getName]
+}
+
+# leaf trees
+# one tree below each region driver and each clock gate; IHP's fanout limit of 8 binds
+# clock nets too, so a leaf cluster takes 8 sinks at most
+set leaf_nets [lmap {name entry} $subtrees {[lindex $entry 0] getName}]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+  lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 80 -distance_between_buffers 300 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+write_db $build_dir/6_cts_leaf.odb
 
-proc microns {value} {
-  return [expr {$value / double($::dbu)}]
+# registers below a driver
+# the flip-flop and latch clock pins reached from an instance's output through buffers and clock gates
+proc registers_below {inst} {
+  set pins {}
+  set queue [list [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set sink [$term getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$sink findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+        lappend queue [[$sink findITerm GCLK] getNet]
+      } elseif {![[$sink getMaster] isBlock]} {
+        lappend pins [string map {\\ {}} [$sink getName]]/[[$term getMTerm] getName]
+      }
+    }
+  }
+  return $pins
 }
 
-# driver location of a net in um, at its port for a port net
+proc mean_arrival {pins clock corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [clock_arrival_at $pin $corner] $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# subtree balance
+# the register drivers of every region and each clock gate are padded with buffers in front until the mean arrival
+# of the registers below them meets the latest of their clock in the first round, which stays the target. Gates
+# are padded one by one, because their trees differ by up to a level with 2 to 97 registers behind a gate. The
+# stage delay of a padding buffer is measured on the first one
+set padding {}
+proc pad {name count} {
+  set inst [$::block findInst $name]
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  set net [$input getNet]
+  set label [string map {\\ {} [ _ ] _ . _ $ _} $name]
+  set first [expr {[dict exists $::padding $name] ? [dict get $::padding $name] : 0}]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] ${label}_pad_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${label}_pad_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $input disconnect
+  $input connect $net
+  dict set ::padding $name [expr {$first + $count}]
+}
+
+set report [open $build_dir/reports/6_cts_clocks.txt w]
+set units {}
+dict for {name entry} $subtrees {
+  if {[string match *_registers $name]} {
+    dict set units $name [list [registers_below [$block findInst $name]] [lindex $entry 2]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+  set pins [registers_below $inst]
+  if {![llength $pins]} continue
+  set clock [lindex [dict keys [clock_arrival_at [lindex $pins 0] slow]] 0]
+  dict set units [$inst getName] [list $pins $clock]
+}
+set stage_delay 0.0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {name entry} $units {
+    lassign $entry pins clock
+    dict set means $name [mean_arrival $pins $clock slow]
+  }
+  if {$stage_delay == 0.0} {
+    set probe [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set before [dict get $means $probe]
+    pad $probe 1
+    estimate_parasitics -placement
+    lassign [dict get $units $probe] pins clock
+    set stage_delay [expr {[mean_arrival $pins $clock slow] - $before}]
+    dict set means $probe [expr {$before + $stage_delay}]
+    utl::info FLW 56 [format "padding buffer stage delay %.3f ns at slow" $stage_delay]
+  }
+  if {$round == 0} {
+    set latest {}
+    dict for {name mean} $means {
+      set clock [lindex [dict get $units $name] 1]
+      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+        dict set latest $clock $mean
+      }
+    }
+  }
+  set padded 0
+  dict for {name mean} $means {
+    set count [expr {int(round(([dict get $latest [lindex [dict get $units $name] 1]] - $mean) / $stage_delay))}]
+    puts $report [format "round %d %-64s mean %6.3f  +%d" $round [string map {\\ {}} $name] $mean $count]
+    if {$count > 0} {
+      pad $name $count
+      incr padded
+    }
+  }
+  utl::info FLW 57 "balance round $round: $padded drivers and gates padded"
+  if {!$padded} break
+}
+
+# branch of an SRAM pin
+# count buffers spaced evenly from the driver of a trunk net toward the pin; the pin's earlier branch is removed
+# first, and the size of the first buffer trims the branch by less than a stage
 proc driver_location {net} {
   foreach term [$net getBTerms] {
     set box [[lindex [$term getBPins] 0] getBBox]
@@ -72,75 +362,6 @@ proc pin_location {term} {
   return [list [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# arrival of one pin at slow and fast
-proc arrivals {pin clock} {
-  estimate_parasitics -placement
-  set times {}
-  foreach corner {slow fast} {
-    set arrival [clock_arrival_at $pin $corner]
-    if {![dict exists $arrival $clock]} {
-      error "$pin has no arrival of $clock"
-    }
-    lappend times [dict get $arrival $clock]
-  }
-  return $times
-}
-
-# mean flip-flop arrival of a clock at slow and fast
-proc register_means {clock} {
-  estimate_parasitics -placement
-  set means {}
-  foreach corner {slow fast} {
-    lappend means [mean_register_arrival [sink_arrivals $corner] $clock]
-  }
-  return $means
-}
-
-# delay in front of a tree
-# count buffers go between the clock port and the tree's root, beside the root; SRAM branches on the port net
-# move behind them too until they are built again
-set delay_count {}
-proc delay_tree {clock count} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $clock] getNet]
-  foreach term [$net getITerms] {
-    if {![string match *_branch_* [[$term getInst] getName]]} {
-      lassign [[$term getInst] getLocation] x y
-    }
-  }
-  set first [expr {[dict exists $::delay_count $clock] ? [dict get $::delay_count $clock] : 0}]
-  dict set ::delay_count $clock [expr {$first + $count}]
-  for {set index $first} {$index < $first + $count} {incr index} {
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [list [microns $x] [microns $y]] \
-      -buffer_name ${clock}_delay_$index -net_name ${clock}_delayed
-  }
-}
-
-# tree nets of a clock
-# nets reached from the port through buffers alone, so none lies behind a clock gate
-proc tree_nets {clock} {
-  set block [ord::get_db_block]
-  set nets {}
-  set queue [list [[$block findBTerm $clock] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      if {[string match *_branch_* [$inst getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-      }
-    }
-  }
-  return $nets
-}
-
-# branch of an SRAM pin
-# a buffer beside the driver of a tree net, then count more buffers spaced evenly toward the pin; the pin's
-# earlier branch is removed first. The size of the first buffer trims the branch by less than a stage
 set branches {}
 proc branch {term label net count {first_cell sg13g2_buf_8}} {
   set block [ord::get_db_block]
@@ -169,6 +390,7 @@ proc branch {term label net count {first_cell sg13g2_buf_8}} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${label}_branch_net_$index]
+    $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend insts $buffer
     lappend nets $net
@@ -181,35 +403,50 @@ proc branch_label {name} {
   return [string map {/ _ . _ [ _ ] _} $name]
 }
 
-# room for the early pins
-# a pin tapped straight from the port is the earliest it can be; where that is not early enough against the
-# mean, the whole tree is delayed
-set stage_delay 0.09
-foreach clock [lsort -unique [lmap pin $sram_pins {lindex $pin 2}]] {
-  set latest 0.0
-  set most_early 0.0
-  foreach pin $sram_pins {
-    lassign $pin term name pin_clock slow
-    if {$pin_clock ne $clock} continue
-    branch $term [branch_label $name] [[$block findBTerm $clock] getNet] 0
-    set latest [expr {max($latest, [lindex [arrivals $name $clock] 0])}]
-    set most_early [expr {min($most_early, $slow)}]
+proc arrivals {pin clock} {
+  estimate_parasitics -placement
+  set times {}
+  foreach corner {slow fast} {
+    lappend times [dict get [clock_arrival_at $pin $corner] $clock]
   }
-  set needed [expr {$latest - $most_early + 0.05 - [lindex [register_means $clock] 0]}]
-  if {$needed > 0} {
-    delay_tree $clock [expr {int(ceil($needed / $stage_delay))}]
-    utl::info FLW 52 [format "%s tree delayed by %.2f ns to leave room for its early SRAM pins" $clock $needed]
+  return $times
+}
+
+proc register_means {clock} {
+  estimate_parasitics -placement
+  set means {}
+  foreach corner {slow fast} {
+    lappend means [mean_register_arrival [sink_arrivals $corner] $clock]
   }
+  return $means
+}
+
+# room for the early clk_ro pins
+# the clk_ro tree is shallow, so its registers are padded until a pin branched straight from the port arrives early
+# enough
+set ro_latest 0.0
+set ro_plan 0.0
+foreach pin $sram_pins {
+  lassign $pin term name clock slow
+  if {$clock ne "clk_ro"} continue
+  branch $term [branch_label $name] [[$block findBTerm clk_ro] getNet] 0
+  set ro_latest [expr {max($ro_latest, [lindex [arrivals $name clk_ro] 0])}]
+  set ro_plan [expr {min($ro_plan, $slow)}]
+}
+set needed [expr {$ro_latest - $ro_plan + 0.1 - [lindex [register_means clk_ro] 0]}]
+if {$needed > 0} {
+  set count [expr {int(ceil($needed / $stage_delay))}]
+  dict for {name entry} $subtrees {
+    if {[lindex $entry 2] eq "clk_ro"} {
+      pad $name $count
+    }
+  }
+  utl::info FLW 52 [format "clk_ro registers padded by %d buffers to leave room for its early SRAM pins" $count]
 }
 
 # sram branches
-# each pin is tried on the tree nets that an estimate of buffer and wire delay, with padding buffers of 0.1 ns,
-# brings nearest its planned arrival; every trial rescales the estimate by the delay it measured, the best net is
-# tried again with one padding buffer less or more and with a smaller or larger first buffer, and the pin keeps
-# the branch that misses the plan least at either corner. An offset shrinks at fast by about the ratio of the two
-# means, so the estimate aims at the slow offset that splits the miss evenly between the corners. A long branch
-# gets a buffer every 600 um, because an unbuffered wire keeps its delay at fast and leaves the fast offset short
-set report [open $build_dir/reports/6_cts_clocks.txt w]
+# a clk_core pin is branched from the channel driver of the nearer gap, a clk_ro pin from its port net, each with
+# the number of buffers and first buffer size that miss the planned arrival least at either corner
 set means {}
 foreach clock [lsort -unique [lmap pin $sram_pins {lindex $pin 2}]] {
   dict set means $clock [register_means $clock]
@@ -219,112 +456,65 @@ foreach pin $sram_pins {
   lassign [dict get $means $clock] mean_slow mean_fast
   set target_slow [expr {$mean_slow + $slow}]
   set target_fast [expr {$mean_fast + $fast}]
-  set aim [expr {$mean_slow + ($slow + $fast) / (1 + $mean_fast / $mean_slow)}]
   lassign [pin_location $term] pin_x pin_y
-
-  set candidates {}
-  foreach net [tree_nets $clock] {
-    lassign [driver_location $net] x y driver
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > 1500} continue
-    lappend candidates [list $net [dict get [clock_arrival_at $driver slow] $clock] $distance]
+  if {$clock eq "clk_core"} {
+    set side [expr {$pin_x < [lindex $gap_spans 0 1] ? "west" : ($pin_x > [lindex $gap_spans 1 0] ? "east" : \
+      ($pin_x < ($core_x0 + $core_x1) / 2 ? "west" : "east"))}]
+    set net [dict get $feeders $side channel]
+  } else {
+    set net [[$block findBTerm $clock] getNet]
   }
-  set best {}
-  set tried {}
-  set scale 1.0
   set label [branch_label $name]
-  for {set trial 0} {$trial < 4} {incr trial} {
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival distance
-      if {$net in $tried} continue
-      set base [expr {$arrival + $scale * (0.12 + 0.00015 * $distance)}]
-      set count [expr {max(round(($aim - $base) / (0.1 * $scale)), int($distance / 600))}]
-      set estimate [expr {$base + 0.1 * $scale * $count}]
-      lappend ranked [list [expr {abs($estimate - $aim)}] $net $count $arrival $distance]
-    }
-    if {![llength $ranked]} break
-    lassign [lindex [lsort -real -index 0 $ranked] 0] - net count arrival distance
-    lappend tried $net
+  set best {}
+  for {set count 0} {$count < 16} {incr count} {
     branch $term $label $net $count
     lassign [arrivals $name $clock] at_slow at_fast
-    set measured [expr {($at_slow - $arrival) / (0.12 + 0.00015 * $distance + 0.1 * $count)}]
-    set scale [expr {($scale * $trial + $measured) / ($trial + 1)}]
     set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]
     if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $net $count $at_slow $at_fast sg13g2_buf_8]
+      set best [list $miss $count sg13g2_buf_8 $at_slow $at_fast]
     }
+    if {$at_slow > $target_slow} break
   }
-  if {![llength $best]} {
-    utl::error FLW 53 "no tree net of $clock within reach of $name"
-  }
-  lassign $best miss net count
-  foreach variant [list [list [expr {$count - 1}] sg13g2_buf_8] [list [expr {$count + 1}] sg13g2_buf_8] \
-      [list $count sg13g2_buf_4] [list $count sg13g2_buf_16]] {
-    lassign $variant other cell
-    if {$other < 0} continue
-    branch $term $label $net $other $cell
+  set count [lindex $best 1]
+  foreach cell {sg13g2_buf_4 sg13g2_buf_16} {
+    branch $term $label $net $count $cell
     lassign [arrivals $name $clock] at_slow at_fast
     set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]
     if {$miss < [lindex $best 0]} {
-      set best [list $miss $net $other $at_slow $at_fast $cell]
+      set best [list $miss $count $cell $at_slow $at_fast]
     }
   }
-  lassign $best miss net count at_slow at_fast cell
+  lassign $best miss count cell at_slow at_fast
   branch $term $label $net $count $cell
-  puts $report [format "%-44s %-8s from %-32s +%d %-13s slow %6.3f (plan %6.3f)  fast %6.3f (plan %6.3f)" \
-    $name $clock [string map {\\ {}} [$net getName]] $count $cell [expr {$at_slow - $mean_slow}] $slow \
-    [expr {$at_fast - $mean_fast}] $fast]
+  puts $report [format "%-44s %-8s from %-28s +%d %-13s slow %6.3f (plan %6.3f)  fast %6.3f (plan %6.3f)" \
+    $name $clock [$net getName] $count $cell [expr {$at_slow - $mean_slow}] $slow [expr {$at_fast - $mean_fast}] \
+    $fast]
 }
 
 # clk_bx against clk_core
 # the trigger registers launch into clk_core at the same edge, so the small clk_bx tree is delayed to the mean of
-# clk_core; a first estimate is refined once the real stage delay is known
+# clk_core
+proc delay_tree {clock count} {
+  set net [[$::block findBTerm $clock] getNet]
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name ${clock}_delay_$index -net_name ${clock}_delayed
+  }
+}
 lassign [register_means clk_core] core_slow core_fast
 lassign [register_means clk_bx] bx_slow bx_fast
 set count [expr {max(0, int(($core_slow - $bx_slow) / $stage_delay) - 2)}]
 delay_tree clk_bx $count
 lassign [register_means clk_bx] delayed_slow delayed_fast
 if {$count > 0} {
-  set stage_delay [expr {($delayed_slow - $bx_slow) / $count}]
+  set bx_stage [expr {($delayed_slow - $bx_slow) / $count}]
+  delay_tree clk_bx [expr {max(0, round(($core_slow - $delayed_slow) / $bx_stage))}]
 }
-delay_tree clk_bx [expr {max(0, round(($core_slow - $delayed_slow) / $stage_delay))}]
-
-# matcher registers at the mean
-# the schedule holds the matcher pointer and read-data registers to their clock's mean, but the tree builder
-# balances only its own estimate and leaves some of their leaves 0.15 to 0.2 ns late at slow. A leaf buffer that
-# clocks one of them more than 0.1 ns late is hung one level higher, past its parent buffer
-estimate_parasitics -placement
-set arrivals [sink_arrivals slow]
-set late_leaves {}
-foreach entry [dict get $arrivals clk_core] {
-  lassign $entry pin time
-  set row [schedule_row $schedule $pin]
-  if {![llength $row] || [string match */*_CLK [lindex $row 0]]} continue
-  set offset [expr {$time - [mean_register_arrival $arrivals clk_core] - [lindex $row 2]}]
-  if {$offset <= 0.1} continue
-  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
-      dict set late_leaves [[$term getInst] getName] [$term getInst]
-    }
-  }
-}
-set lifted 0
-dict for {name leaf} $late_leaves {
-  set input [[$leaf findITerm A] getNet]
-  set parent ""
-  foreach term [$input getITerms] {
-    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
-      set parent [$term getInst]
-    }
-  }
-  if {$parent eq ""} continue
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
-  incr lifted
-}
-utl::info FLW 54 "$lifted leaf buffers of late matcher registers hung one level higher"
 
 # tree summary
 global_connect
@@ -341,12 +531,14 @@ foreach corner {slow fast} {
 }
 close $report
 puts [exec cat $build_dir/reports/6_cts_clocks.txt]
+write_db $build_dir/6_cts_tree.odb
 
 # timing repair
-# the constraints are read again with the tree in place, so that port budgets count from the mean clock arrival
+# the constraints are read again with the tree in place and after the parasitics, as sign-off reads them, so that
+# port budgets count from the same mean clock arrival
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 estimate_parasitics -placement
+read_constraints constraints/func.sdc
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -38,14 +38,12 @@ set block [ord::get_db_block]
 # shift paths are repaired too
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 # routing layers
 # the incremental global route counts the detailed wires already in place, so the lower layers hold back less
 # capacity than in the routing stage; with the routing stage's figures it reported congestion (GRT-0116)
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-Metal5
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal1-Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
@@ -54,6 +52,11 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 foreach corner {slow typ fast} {
   read_spef -corner $corner $build_dir/${from}_$corner.spef
 }
+
+# constraints after parasitics
+# sign-off reads the constraints after the parasitics, so the port budgets count from the same mean clock arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 proc timing_summary {stage} {
   set file $::build_dir/reports/${stage}_timing.rpt
@@ -196,23 +199,26 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
 
 # antennas on the rerouted nets
-# one repair round after the detailed route. Diodes put in on the incremental global route, before it, moved
-# detailed wires off the grid and left 134,000 router violations; a failed round leaves the design as routed
+# repair rounds after the detailed route, until none is left or three rounds have run. Diodes put in on the
+# incremental global route, before it, moved detailed wires off the grid and left 134,000 router violations; a
+# failed round leaves the design as routed before it
 set violations [check_antennas]
 set rounds 0
-if {$violations > 0} {
+while {$violations > 0 && $rounds < 3} {
   write_db $build_dir/${to}_unrepaired.odb
   if {[catch {
     repair_antennas sg13g2_antennanp -ratio_margin 20
     global_connect
     detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
   } message]} {
-    utl::warn FLW 74 "antenna round failed ($message); the design is kept as routed before it"
+    utl::warn FLW 74 "antenna round [expr {$rounds + 1}] failed ($message); the design is kept as routed before it"
+    set summary [open $build_dir/reports/${to}_antennas.txt w]
+    puts $summary "antenna violations after $rounds repair rounds: $violations (round [expr {$rounds + 1}] failed)"
+    close $summary
     file copy -force $build_dir/${to}_unrepaired.odb $build_dir/$to.odb
     exit
-  } else {
-    set rounds 1
   }
+  incr rounds
   set violations [check_antennas]
 }
 set summary [open $build_dir/reports/${to}_antennas.txt w]

@@ -18,6 +18,14 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
+
+# fill cells
+# they cover every free site after the finishing step and would hide the cells and wires under them
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+fill = [instance for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_fill_")]
+for instance in fill:
+    instance.delete()
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, int(width), int(height))

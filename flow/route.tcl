@@ -4,15 +4,14 @@ set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 
 # routing layers
-# signals use Metal1 to TopMetal1 and clocks Metal4 and Metal5; the lower layers get most of their capacity held
+# signals use Metal1 to TopMetal1 and clocks Metal2 to Metal5; the lower layers get most of their capacity held
 # back, which shortens detailed routing
 proc routing_layers {} {
-  set_routing_layers -signal Metal1-TopMetal1 -clock Metal4-Metal5
+  clock_wires
   set_global_routing_layer_adjustment Metal1 0.65
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-  set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
 # timing report
@@ -78,6 +77,10 @@ if {$step eq "global"} {
   # global route
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
   estimate_parasitics -global_routing
+
+  # constraints after parasitics
+  # read again as sign-off reads them, so that the port budgets count from the routed mean clock arrival
+  read_constraints constraints/func.sdc
   report_routed_timing 7_groute_before_repair
 
   # repair with routed parasitics

@@ -35,6 +35,13 @@ proc prepare_timing {} {
   source $::platform_dir/setRC.tcl
 }
 
+# clock wires
+# clock nets are routed on Metal2 to Metal5, and trees are sized and estimated with the mean RC of those layers
+proc clock_wires {} {
+  set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
+  set_wire_rc -clock -layers {Metal2 Metal3 Metal4 Metal5}
+}
+
 # checks before global placement
 # with read_constraints, these stop the stage on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal or overlapping macro or an open supply pin

@@ -29,7 +29,7 @@ proc load_measured_design {database mode corners parasitics} {
   read_sdc constraints/$mode.sdc
   if {$parasitics eq "placement"} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_wire_rc -clock -layers {Metal2 Metal3 Metal4 Metal5}
     estimate_parasitics -placement
   }
 }
