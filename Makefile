@@ -112,6 +112,15 @@ check-floorplan-faults: $(BUILD)/5_dplace.odb
 	grep -q "port registers: hit_trail.0. is [0-9.]* um from its register .*, more than 150 um" $(BUILD)/logs/floorplan_faults.log
 	@echo "floorplan check found every planted fault"
 
+# after the clock tree the check must report a logic cell in a clock lane and a gap that the lanes leave uncovered
+.PHONY: check-lane-faults
+check-lane-faults: $(BUILD)/6_cts.odb
+	FAULT_DB=$(BUILD)/lane_faults.odb $(OPENROAD) tests/cases/lane_faults.tcl
+	! CHECK_DB=$(BUILD)/lane_faults.odb $(CHECK) > $(BUILD)/logs/lane_faults.log 2>&1
+	grep -q "keep-outs: .* lies in the column gap" $(BUILD)/logs/lane_faults.log
+	grep -q "keep-outs: neither a placement blockage nor the clock lanes cover the column gap" $(BUILD)/logs/lane_faults.log
+	@echo "floorplan check found both lane faults"
+
 # the checks ahead of global placement must stop on every fault that the case plants, each with its own error
 .PHONY: check-constraint-faults
 check-constraint-faults: $(BUILD)/3_scan.odb
@@ -135,6 +144,7 @@ ci-place: $(BUILD)/5_dplace.odb
 
 # clock tree, routing and finishing stages
 -include flow/backend.mk
+-include flow/images.mk
 
 # project checks that the sign-off command does not make
 .PHONY: model-check xcheck xcheck-faults

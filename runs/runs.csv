@@ -15,3 +15,7 @@ eco_one_round,c293f29,4,routed repair,-2.033,-21.5,-0.157,0,0,,one round; nets b
 eco_second_round_trial,c293f29,4,routed repair,-0.244,-1.16,0.030,0,0,,second round on the first round's routes (trial folder); setup and hold at slow and fast only
 final_two_rounds,b18747b,4,GDS and whole sign-off,-0.244,-1.157,-0.088,0,0,984974,SIGNOFF OPEN; 25 checks pass; DRC 0; LVS clean; IR 0.125%; open slack clocks electrical antenna
 eco_order_trial,2412f09,4,routed repair,-0.51,-6.119,0.047,0,0,,trial folder; constraints read after the parasitics; hold met at every corner; not in the committed flow
+clock_lanes_trial,8b9da0f,4,global route (estimates),,,,,,,trial folder; clk_core insertion 2.420 ns and skew 0.351 ns at slow; 4 schedule misses
+clock_lanes,8b9da0f,4,clock tree,0.101,0.000,,,,,placement estimates; scripted trunk in the column lanes and regional leaf trees
+clock_lanes,8b9da0f,4,global route,-0.175,-0.175,0.033,0,,,clock nets on Metal2 to Metal5
+clock_lanes,8b9da0f,4,routed repair (first round),-1.870,-66.5,-0.021,0,0,,before the repair; clk_core insertion 2.002 ns and skew 0.424 ns after it; 30 schedule misses; second round stopped (DRT-0206)

@@ -166,7 +166,8 @@ if {[dict size $columns] != 3 || [llength [concat {*}[dict values $columns]]] !=
 }
 
 # keep-outs
-# no standard cell in a column gap or within the 10 um halo of a macro, and a placement blockage over each gap
+# no standard cell within the 10 um halo of a macro, and none in a column gap but the clock-lane buffers and
+# fill; a placement blockage covers each gap until the clock tree, and the clock lanes' exclusive region after it
 set halo [expr {round(10.0 * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -186,8 +187,17 @@ if {[info exists gaps]} {
         set covered 1
       }
     }
+    set lanes [$block findRegion clock_lanes]
+    if {$lanes ne "NULL" && [$lanes getRegionType] eq "EXCLUSIVE"} {
+      foreach box [$lanes getBoundaries] {
+        if {[$box xMin] <= [lindex $gap 0] && [$box xMax] >= [lindex $gap 2] &&
+            [$box yMin] <= [lindex $gap 1] && [$box yMax] >= [lindex $gap 3]} {
+          set covered 1
+        }
+      }
+    }
     if {!$covered} {
-      miss "keep-outs: no placement blockage over the column gap at x [microns [lindex $gap 0]] um"
+      miss "keep-outs: neither a placement blockage nor the clock lanes cover the column gap at x [microns [lindex $gap 0]] um"
     }
   }
 }
@@ -196,7 +206,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set group [$inst getGroup]
+  set lane_cell [expr {($group ne "NULL" && [$group getName] eq "clock_lanes") || \
+    [string match sg13g2_fill_* [[$inst getMaster] getName]]}]
   foreach keepout $keepouts {
+    if {$lane_cell && [lindex $keepout 0] eq "column gap"} continue
     if {[overlaps $cell [lindex $keepout 1]]} {
       if {$intruders < 10} {
         miss "keep-outs: [$inst getName] lies in the [lindex $keepout 0]"

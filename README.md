@@ -18,6 +18,8 @@ The design is **not signed off**. The RTL is frozen (see the specification, RTL 
 
 runs/route_first.rst gives the causes and the next steps, and runs/runs.csv every run.
 
+Since then the clock-tree stage builds clk_core from the floorplan (a trunk through clock lanes in the column gaps, regional leaf trees, every driver and clock gate balanced; runs/clock_distribution.rst). On the routed design of 8b9da0f after one repair round the project's clock script passes (clk_core 2.002 ns insertion, 0.424 ns skew at slow) and 30 read-data registers miss the schedule by up to 10 ps. That run stopped in the second repair round (DRT-0206), so it has no final database and no sign-off run, and the table below still gives b18747b.
+
 The block is flat, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | Measured | Run, commit |
