@@ -145,6 +145,7 @@ ci-place: $(BUILD)/5_dplace.odb
 # clock tree, routing and finishing stages
 -include flow/backend.mk
 -include flow/images.mk
+-include flow/handoff.mk
 
 # project checks that the sign-off command does not make
 .PHONY: model-check xcheck xcheck-faults
