@@ -1,4 +1,4 @@
-BACKEND_THREADS := 6
+BACKEND_THREADS := 8
 BACKEND := openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 # clock tree, skew schedule and scan chains

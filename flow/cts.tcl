@@ -112,7 +112,9 @@ if {[llength $sram_pins] != 12} {
 
 # clk_core trunk
 # the root buffer stands at the clk_core pin; one trunk runs along the north band to the top of each gap and down
-# its lane, with a driver at the channel and one at the south band
+# its lane, with a driver at the channel and one at the south band. The SRAM branches hang on a driver of their own
+# beside the channel driver: on one net with the channel's region drivers and the south driver they gave 11 loads
+# against the kit's fanout limit of 8 (8b9da0f)
 set core_net [[$block findBTerm clk_core] getNet]
 set core_sinks [$core_net getITerms]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
@@ -124,10 +126,12 @@ foreach span $gap_spans side {west east} {
   set x [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
   set top_net [place_buffer clk_core_${side}_top sg13g2_buf_16 $x $north_y $root_net]
   set channel_net [place_buffer clk_core_${side}_channel sg13g2_buf_16 $x $channel_y $top_net]
+  set macro_net [place_buffer clk_core_${side}_macros sg13g2_buf_16 $x [expr {$channel_y + $row_height}] $top_net]
   set south_net [place_buffer clk_core_${side}_south sg13g2_buf_16 $x [expr {$lower_bottom - $row_height}] \
     $channel_net]
-  lappend trunk_nets $top_net $channel_net $south_net
+  lappend trunk_nets $top_net $channel_net $macro_net $south_net
   dict set feeders $side channel $channel_net
+  dict set feeders $side macros $macro_net
   dict set feeders $side south $south_net
 }
 
@@ -223,6 +227,69 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_c
   -sink_clustering_max_diameter 80 -distance_between_buffers 300 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# clock fanout
+# the tree builder caps its leaf clusters at 8 sinks, but the first buffer of a small region's tree drove up to 32
+# (clkbuf_0_* at 8b9da0f), and the routed repair's split of those cut routed clock nets. Every clock net with more
+# than 8 loads gets a level below its driver here, before the balance: its loads are halved along the longer side
+# of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre
+proc load_parts {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_parts [lrange $sorted 0 [expr {$half - 1}]]] [load_parts [lrange $sorted $half end]]]
+}
+
+proc split_clock_fanout {} {
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        set box [$term getBBox]
+        lappend loads [list $term [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set inst [$driver getInst]
+    set cell [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : \
+      "sg13g2_buf_16"}]
+    set label [string map {\\ {} [ _ ] _ . _ $ _} [$net getName]]
+    set parts [load_parts $loads]
+    set index 0
+    foreach part $parts {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $part {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set output [place_buffer ${label}_part_$index $cell [expr {$sum_x / [llength $part]}] \
+        [expr {$sum_y / [llength $part]}] $net]
+      foreach entry $part {
+        set term [lindex $entry 0]
+        $term disconnect
+        $term connect $output
+      }
+      incr index
+    }
+    utl::info FLW 58 [format "%-56s %3d clock loads in %d parts" [$net getName] [llength $loads] [llength $parts]]
+    incr split
+  }
+  return $split
+}
+utl::info FLW 59 "[split_clock_fanout] clock nets over 8 loads split below their driver"
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/6_cts_leaf.odb
@@ -340,6 +407,45 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$padded} break
 }
 
+# fine trim
+# a padding stage is 0.136 ns at slow, so the coarse balance leaves the units up to half a stage from the target
+# (1.895 to 2.026 ns at 8b9da0f, whose read-data registers routed up to 0.160 ns late). The last padding buffer of
+# each padded unit, the one that drives it, is tried at each size, all units at once, and each unit keeps the size
+# whose mean comes nearest the target
+set trials {}
+foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  dict for {name count} $padding {
+    set label [string map {\\ {} [ _ ] _ . _ $ _} $name]
+    [$block findInst ${label}_pad_[expr {$count - 1}]] swapMaster [[ord::get_db] findMaster $cell]
+  }
+  estimate_parasitics -placement
+  dict for {name count} $padding {
+    lassign [dict get $units $name] pins clock
+    dict set trials $name $cell [expr {[mean_arrival $pins $clock slow] - [dict get $latest $clock]}]
+  }
+}
+set trimmed {}
+dict for {name count} $padding {
+  set best ""
+  dict for {cell miss} [dict get $trials $name] {
+    if {$best eq "" || abs($miss) < abs([dict get $trials $name $best])} {
+      set best $cell
+    }
+  }
+  set label [string map {\\ {} [ _ ] _ . _ $ _} $name]
+  [$block findInst ${label}_pad_[expr {$count - 1}]] swapMaster [[ord::get_db] findMaster $best]
+  puts $report [format "trim %-64s %-13s %+.3f (buf_4 %+.3f)" [string map {\\ {} } $name] $best \
+    [dict get $trials $name $best] [dict get $trials $name sg13g2_buf_4]]
+  lappend trimmed [dict get $trials $name $best]
+}
+estimate_parasitics -placement
+set misses [lmap name [dict keys $units] {
+  lassign [dict get $units $name] pins clock
+  expr {[mean_arrival $pins $clock slow] - [dict get $latest $clock]}
+}]
+utl::info FLW 54 [format "fine trim: %d padded units; unit means %+.3f to %+.3f ns from the target at slow" \
+  [dict size $padding] [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+
 # branch of an SRAM pin
 # count buffers spaced evenly from the driver of a trunk net toward the pin; the pin's earlier branch is removed
 # first, and the size of the first buffer trims the branch by less than a stage
@@ -445,7 +551,7 @@ if {$needed > 0} {
 }
 
 # sram branches
-# a clk_core pin is branched from the channel driver of the nearer gap, a clk_ro pin from its port net, each with
+# a clk_core pin is branched from the macro driver of the nearer gap, a clk_ro pin from its port net, each with
 # the number of buffers and first buffer size that miss the planned arrival least at either corner
 set means {}
 foreach clock [lsort -unique [lmap pin $sram_pins {lindex $pin 2}]] {
@@ -460,7 +566,7 @@ foreach pin $sram_pins {
   if {$clock eq "clk_core"} {
     set side [expr {$pin_x < [lindex $gap_spans 0 1] ? "west" : ($pin_x > [lindex $gap_spans 1 0] ? "east" : \
       ($pin_x < ($core_x0 + $core_x1) / 2 ? "west" : "east"))}]
-    set net [dict get $feeders $side channel]
+    set net [dict get $feeders $side macros]
   } else {
     set net [[$block findBTerm $clock] getNet]
   }

@@ -84,6 +84,10 @@ if {$step eq "global"} {
   report_routed_timing 7_groute_before_repair
 
   # repair with routed parasitics
+  # slews are held to 0.8 ns, as in the routed-design repair: at 8b9da0f this stage left the matcher's read-data
+  # nets on sg13g2_buf_1 at 0.16 pF and 1.0 ns, which detailed routing took to 0.27 pF and 1.7 ns (setup -1.870 ns
+  # before the routed-design repair)
+  set_max_transition 0.8 [current_design]
   repair_design
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
