@@ -31,6 +31,18 @@ proc report_routed_timing {stage} {
   puts [exec head -20 $file]
 }
 
+# resized hit input registers
+# the registers beside the hit pins are fixed, and one that the repair resizes overlapped its neighbour (DPL-0033
+# at fcb0da1), so it is legalized with the other cells
+proc release_resized {fixed} {
+  dict for {name master} $fixed {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 if {$step eq "global"} {
   read_db $build_dir/6_cts.odb
   prepare_timing
@@ -88,9 +100,17 @@ if {$step eq "global"} {
   # nets on sg13g2_buf_1 at 0.16 pF and 1.0 ns, which detailed routing took to 0.27 pF and 1.7 ns (setup -1.870 ns
   # before the routed-design repair)
   set_max_transition 0.8 [current_design]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      dict set fixed [$inst getName] [[$inst getMaster] getName]
+    }
+  }
   repair_design
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
+
+  release_resized $fixed
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_incremental.rpt
@@ -99,6 +119,7 @@ if {$step eq "global"} {
   # legalizing the repair buffers moves their neighbours, which leaves a few hold paths short again
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05 -verbose
+  release_resized $fixed
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_hold.rpt
