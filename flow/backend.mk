@@ -112,14 +112,18 @@ power-sources: $(BUILD)/9_final.odb
 	git diff --exit-code signoff/power_sources.toml
 
 # whole sign-off
-# every stage is rebuilt as its inputs' content requires, then the sign-off command and every project check run;
-# all of them run even when one fails, and the target fails if any did
+# every stage is rebuilt as its inputs' content requires, then the sign-off command, every project check and the
+# hand-off run; all of them run even when one fails, and the target fails if any did. The hand-off comes after the
+# sign-off command, since it copies the parasitics that the command extracts
 .PHONY: signoff
 signoff: finish
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	for check in xcheck scan-shift measure check-floorplan; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
+	done; \
+	for target in handoff handoff-check; do \
+		$(MAKE) --no-print-directory $$target || { echo "hand-off $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 

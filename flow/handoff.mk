@@ -1,6 +1,7 @@
 # hand-off views
-# every view is written from the final database into $(BUILD)/handoff. Each timing view has an openroad session
-# of its own, one corner and one mode, since with several corners loaded every view gets the slow corner's delays
+# every view is written from the final database into $(BUILD)/handoff, apart from the parasitics, which are
+# sign-off's. Each timing view has an openroad session of its own, one corner and one mode, since with several
+# corners loaded every view gets the slow corner's delays
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
@@ -8,14 +9,11 @@ HANDOFF_MODES := func shift
 HANDOFF_SESSION = HANDOFF_DB=$(BUILD)/9_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 	openroad -no_init -exit -threads $(THREADS)
 
-# sign-off's parasitics, and the nominal extraction's scale factor that reproduces them
+# sign-off's parasitics, by the kit's corner names
 SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
 KIT_CORNER_slow := slow_1p08V_125C
 KIT_CORNER_typ := typ_1p20V_25C
 KIT_CORNER_fast := fast_1p32V_m40C
-SPEF_FACTOR_slow := 1.12
-SPEF_FACTOR_typ := 1.0
-SPEF_FACTOR_fast := 0.88
 
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v \
@@ -37,16 +35,18 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v $(HAND
 	$(HANDOFF_SESSION) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/views.log
 
 # parasitics
-# sign-off's own files are copied where its run is newer than the final database; otherwise the finishing
-# stage's nominal extraction is scaled as sign-off scales it
-$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/9_final.spef $(BUILD)/9_final.odb flow/scale_spef.py
+# copies of the extraction that sign-off timed, which it writes on every run. A copy older than the final
+# database belongs to an earlier layout and is refused
+.SECONDEXPANSION:
+$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_PARASITICS)/$$(KIT_CORNER_$$*).spef $(BUILD)/9_final.odb
+	test $< -nt $(BUILD)/9_final.odb || { echo "$<: sign-off's extraction is older than $(BUILD)/9_final.odb"; exit 1; }
 	mkdir -p $(HANDOFF)
-	if [ $(SIGNOFF_PARASITICS)/$(KIT_CORNER_$*).spef -nt $(BUILD)/9_final.odb ]; then \
-		cp $(SIGNOFF_PARASITICS)/$(KIT_CORNER_$*).spef $@; \
-		echo "$@: sign-off's extraction"; \
-	else \
-		python3 flow/scale_spef.py $< $@ $(SPEF_FACTOR_$*); \
-	fi
+	cp $< $@
+	@echo "$@: sign-off's extraction $<"
+
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "$@: no extraction from sign-off; run the sign-off command on $(BUILD)/9_final.odb first"
+	@exit 1
 
 # constraints
 # the committed constraints resolved on the final database at each corner. The session also leaves in
@@ -81,7 +81,7 @@ $(HANDOFF)/skew_schedule.txt: $(HANDOFF_WORK)/arrivals_slow.txt $(HANDOFF_WORK)/
 # read-back and model comparison
 # each view is read once in a fresh session: the netlist with its parasitics and each mode's constraints, the
 # netlist with supplies, and the abstract with each model in a top that instantiates the block. The model's port
-# timing is then held to the flat netlist's at each corner, within 50 ps
+# timing is then held to the flat netlist's in each mode and corner, within 50 ps
 HANDOFF_CHECKS := $(foreach view,$(HANDOFF_TIMING),netlist_$(view) model_$(view)) supplies_func_typ
 HANDOFF_READ := openroad -no_init -exit -threads $(THREADS) scripts/handoff_check.tcl
 
@@ -92,22 +92,67 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_VIEWS) flow/handoff_setup.tcl scripts/han
 	tail -1 $(HANDOFF_WORK)/check_$*.txt
 	cp $(HANDOFF_WORK)/check_$*.txt $@
 
-handoff-check: $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/check_$(check).log) scripts/handoff_compare.py
-	python3 scripts/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_CORNERS) | tee $(HANDOFF_WORK)/comparison.txt
+# the stream, opened by klayout: one top cell of the design's name, the extent of the final DEF's die and shapes
+# on every routing layer
+PYTHON_EXE ?= python3
 
-# the comparison must fail on a model in which the case has moved the setup arc of trg_l1a
+$(HANDOFF_WORK)/check_gds.log: $(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def scripts/handoff_gds.py
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def $(DESIGN) \
+		> $(HANDOFF_WORK)/check_gds.txt 2>&1 || { cat $(HANDOFF_WORK)/check_gds.txt; exit 1; }
+	tail -1 $(HANDOFF_WORK)/check_gds.txt
+	cp $(HANDOFF_WORK)/check_gds.txt $@
+
+handoff-check: $(foreach check,$(HANDOFF_CHECKS) gds,$(HANDOFF_WORK)/check_$(check).log) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_TIMING) | tee $(HANDOFF_WORK)/comparison.txt
+
+# faults
+# the comparison must fail on a func model in which the case has moved the setup arc of trg_l1a, and on a shift
+# model with the setup arc of scan_in[6] moved; the stream check on a copy with a renamed top cell, a shape
+# outside the die and no Metal3; the parasitics copy on a missing and on a stale extraction. The copy is tried in
+# a make of its own with the final database marked old, so that it can never restart the layout stages
 HANDOFF_FAULT := $(BUILD)/handoff_fault
+HANDOFF_FAULT_READ = HANDOFF_DIR=$(HANDOFF_FAULT)/views HANDOFF_WORK=$(HANDOFF_FAULT)/work HANDOFF_CHECK=model \
+	HANDOFF_CORNER=slow $(HANDOFF_READ)
 
-handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log tests/cases/handoff_setup_arc.sed
+handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK)/check_netlist_shift_slow.log \
+		$(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def tests/cases/handoff_setup_arc.sed tests/cases/handoff_scan_arc.sed \
+		tests/cases/handoff_gds_faults.py
 	rm -rf $(HANDOFF_FAULT)
-	mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/work
-	cp $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF_FAULT)/views/
+	mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/work $(HANDOFF_FAULT)/parasitics
+	cp $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF)/$(DESIGN)_shift_slow.sdc \
+		$(HANDOFF_FAULT)/views/
+	cp $(HANDOFF_WORK)/ports_flat_func_slow.txt $(HANDOFF_WORK)/ports_flat_shift_slow.txt $(HANDOFF_FAULT)/work/
+
 	sed -f tests/cases/handoff_setup_arc.sed $(HANDOFF)/$(DESIGN)_func_slow.lib > $(HANDOFF_FAULT)/views/$(DESIGN)_func_slow.lib
 	test "$$(diff $(HANDOFF)/$(DESIGN)_func_slow.lib $(HANDOFF_FAULT)/views/$(DESIGN)_func_slow.lib | grep -c '^>')" -eq 1
-	cp $(HANDOFF_WORK)/ports_flat_slow.txt $(HANDOFF_FAULT)/work/
-	HANDOFF_DIR=$(HANDOFF_FAULT)/views HANDOFF_WORK=$(HANDOFF_FAULT)/work HANDOFF_CHECK=model HANDOFF_MODE=func \
-		HANDOFF_CORNER=slow $(HANDOFF_READ) > $(HANDOFF_FAULT)/model.log 2>&1
-	! python3 scripts/handoff_compare.py $(HANDOFF_FAULT)/work slow > $(HANDOFF_FAULT)/comparison.txt
-	grep -q "^departure: slow trg_l1a setup: model .* departs by +" $(HANDOFF_FAULT)/comparison.txt
-	grep -q "^HANDOFF COMPARISON FAILED: 1 of [0-9]* port checks depart" $(HANDOFF_FAULT)/comparison.txt
-	@echo "the model comparison failed on the moved arc, as it must"
+	HANDOFF_MODE=func $(HANDOFF_FAULT_READ) > $(HANDOFF_FAULT)/model_func.log 2>&1
+	! python3 scripts/handoff_compare.py $(HANDOFF_FAULT)/work func_slow > $(HANDOFF_FAULT)/comparison_func.txt
+	grep -q "^departure: func slow trg_l1a setup: model .* departs by +" $(HANDOFF_FAULT)/comparison_func.txt
+	grep -q "^HANDOFF COMPARISON FAILED: 1 of [0-9]* port checks depart" $(HANDOFF_FAULT)/comparison_func.txt
+
+	sed -f tests/cases/handoff_scan_arc.sed $(HANDOFF)/$(DESIGN)_shift_slow.lib > $(HANDOFF_FAULT)/views/$(DESIGN)_shift_slow.lib
+	test "$$(diff $(HANDOFF)/$(DESIGN)_shift_slow.lib $(HANDOFF_FAULT)/views/$(DESIGN)_shift_slow.lib | grep -c '^>')" -eq 1
+	HANDOFF_MODE=shift $(HANDOFF_FAULT_READ) > $(HANDOFF_FAULT)/model_shift.log 2>&1
+	! python3 scripts/handoff_compare.py $(HANDOFF_FAULT)/work shift_slow > $(HANDOFF_FAULT)/comparison_shift.txt
+	grep -qF "departure: shift slow scan_in[6] setup: model" $(HANDOFF_FAULT)/comparison_shift.txt
+	grep -q "^HANDOFF COMPARISON FAILED: 1 of [0-9]* port checks depart" $(HANDOFF_FAULT)/comparison_shift.txt
+
+	$(PYTHON_EXE) tests/cases/handoff_gds_faults.py $(HANDOFF)/$(DESIGN).gds $(HANDOFF_FAULT)/views/$(DESIGN).gds
+	! $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_FAULT)/views/$(DESIGN).gds $(BUILD)/9_final.def $(DESIGN) \
+		> $(HANDOFF_FAULT)/gds.log 2>&1
+	grep -q "^gds fail: top cells are $(DESIGN)_renamed, not $(DESIGN)$$" $(HANDOFF_FAULT)/gds.log
+	grep -q "^gds fail: extent .* differs from the die" $(HANDOFF_FAULT)/gds.log
+	grep -q "^gds fail: no shape on Metal3 " $(HANDOFF_FAULT)/gds.log
+	grep -q "^HANDOFF GDS CHECK FAILED: 3 failures" $(HANDOFF_FAULT)/gds.log
+
+	echo "*SPEF" > $(HANDOFF_FAULT)/parasitics/$(KIT_CORNER_typ).spef
+	touch -r $(BUILD)/9_final.odb -d "-1 hour" $(HANDOFF_FAULT)/parasitics/$(KIT_CORNER_typ).spef
+	! $(MAKE) --no-print-directory -o $(BUILD)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
+		SIGNOFF_PARASITICS=$(HANDOFF_FAULT)/parasitics $(HANDOFF_FAULT)/views/$(DESIGN)_slow.spef > $(HANDOFF_FAULT)/spef_missing.log 2>&1
+	grep -q "$(KIT_CORNER_slow).spef: no extraction from sign-off" $(HANDOFF_FAULT)/spef_missing.log
+	! $(MAKE) --no-print-directory -o $(BUILD)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
+		SIGNOFF_PARASITICS=$(HANDOFF_FAULT)/parasitics $(HANDOFF_FAULT)/views/$(DESIGN)_typ.spef > $(HANDOFF_FAULT)/spef_stale.log 2>&1
+	grep -q "$(KIT_CORNER_typ).spef: sign-off's extraction is older than" $(HANDOFF_FAULT)/spef_stale.log
+	test ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_slow.spef -a ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_typ.spef
+	@echo "the comparison, the stream check and the parasitics copy failed on every planted fault, as they must"

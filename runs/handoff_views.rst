@@ -1,7 +1,23 @@
 Hand-off views from the final database
 ======================================
 
-The hand-off views were written by ``make handoff`` from the baseline build of commit 6588184 (its 9_final.odb, 9_final.spef and 9_final.gds, copied into a scratch build folder), then read back and compared by ``make handoff-check`` and ``make handoff-check-faults``. The rules are in flow/handoff.mk. With two sessions at a time and four threads each, views and checks took 13 minutes from an empty folder.
+The hand-off views were written by ``make handoff`` from the baseline build of commit 6588184 (its 9_final.odb, 9_final.def, 9_final.v and 9_final.gds, copied into a scratch build folder and held by ``make -o`` so that no layout stage ran), then read back and compared by ``make handoff-check`` and ``make handoff-check-faults``. The rules are in flow/handoff.mk. The parasitics came from sign-off's own extraction of that database, made for this record by ``signoff run signoff/quagga_tdc.toml --only parasitics --out build/signoff_probe`` and passed to make as ``SIGNOFF_PARASITICS=build/signoff_probe/parasitics``.
+
+With two sessions at a time and two threads each, the targets took the times below, from an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - sign-off's parasitics group
+     - 2 min 13 s
+   * - ``make handoff``
+     - 11 min 53 s
+   * - ``make handoff-check``
+     - 5 min 17 s
+   * - ``make handoff-check-faults``
+     - 6 s
 
 Views
 -----
@@ -16,7 +32,7 @@ Every view is in build/quagga_tdc/handoff/. Each timing view comes from an openr
      - Made by
    * - GDS
      - quagga_tdc.gds
-     - a copy of the finishing stage's 9_final.gds, the layout that sign-off checks
+     - a copy of the finishing stage's 9_final.gds with its fill cells, the stream that sign-off's drc and lvs read
    * - LEF abstract
      - quagga_tdc.lef
      - write_abstract_lef, with the supply pins checked against the database
@@ -28,7 +44,7 @@ Every view is in build/quagga_tdc/handoff/. Each timing view comes from an openr
      - write_verilog, fill cells left out
    * - SPEF
      - quagga_tdc_CORNER.spef
-     - the finishing stage's extraction scaled by 1.12, 1.0 and 0.88
+     - a copy of sign-off's extraction at that corner
    * - SDC
      - quagga_tdc_MODE_CORNER.sdc
      - the committed constraints read on the final database and written out with every budget as a number
@@ -39,7 +55,11 @@ Every view is in build/quagga_tdc/handoff/. Each timing view comes from an openr
      - skew_schedule.txt
      - each scheduled pin with its planned and routed arrival and offset at slow and fast, and the path from the specification's schedule table
 
-No sign-off run had been made on this database, so the SPEF files are the nominal extraction scaled as sign-off scales it, which the routed-design repair already showed to give sign-off's slack. Where build/signoff/quagga_tdc/parasitics holds files newer than the final database, the rule copies those instead.
+In that session ``define_corners`` names the one corner, and only that corner's cell and SRAM libraries and parasitics are read. The scripts already worked this way and needed no change. The fast view therefore has fast delays. Across the load index of its table, the clock to output at ro_valid runs from 2.115 to 3.425 ns at slow, 1.333 to 2.170 ns at typical and 0.908 to 1.442 ns at fast, and every view agrees with flat timing at its own corner (below).
+
+Sign-off extracts the parasitics afresh on every run and writes them to parasitics/ in its output folder (build/signoff/quagga_tdc/ unless told otherwise, emptied at the start of each run), one file for each kit corner: slow_1p08V_125C.spef, typ_1p20V_25C.spef and fast_1p32V_m40C.spef. The hand-off copies them under the names quagga_tdc_slow.spef, quagga_tdc_typ.spef and quagga_tdc_fast.spef. There is no fallback. The copy fails when sign-off's file is missing, and when it is older than the final database, since it then belongs to an earlier layout. ``make signoff`` runs the sign-off command first and then ``make handoff`` and ``make handoff-check``, so the copies are of the run that judged the layout.
+
+The parasitics group passed on this database with every loaded net annotated at each corner (0 of 46,494 without parasitics). Its three files carry the same values as the finishing stage's 9_final.spef and differ only in their header, with ``*C_UNIT 1.12 PF`` at slow and ``*C_UNIT 0.88 PF`` at fast. Sign-off reports wire capacitances of 608.16, 543.00 and 477.84 pF. The views were first written from the nominal extraction scaled by 1.12 and 0.88, and every figure below is the same as it was then, to the last digit printed.
 
 The abstract has 511 signal pins on Metal2, obstructions on Metal1 to TopMetal1, and 33 VDD and 33 VSS pins that are exactly the TopMetal1 straps of the database, so the supply pins needed no patch. The TopMetal1 obstruction is cut back around the straps, so that the chip grid's vias onto them meet no obstruction.
 
@@ -50,7 +70,7 @@ The shift mode has models of its own. Its scan, hit and output arcs equal the fu
 Read-back
 ---------
 
-Each view was read once in a fresh session. All 13 sessions passed.
+Each view was read once in a fresh session. All 13 openroad sessions and the stream check passed.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +87,14 @@ Each view was read once in a fresh session. All 13 sessions passed.
    * - supplies (1)
      - quagga_tdc_pg.v linked against the LEF masters
      - 49,087 instances, no supply pin open
+   * - stream (klayout, 1)
+     - quagga_tdc.gds, and the die of 9_final.def
+     - one top cell, quagga_tdc; its extent (0, 0) (2537.760, 1160.460) um equals the die; shapes of the top cell on every routing layer (Metal1 4,252, Metal2 259,216, Metal3 129,689, Metal4 23,037, Metal5 17,399, TopMetal1 293)
 
 Model against flat timing
 -------------------------
 
-Each port of the hit, readout, trigger and APB interfaces was given a delay of 0 from the edge of its clock port, with no uncertainty and the SDC's drivers, loads and derates, both in the flat netlist with its SPEF and in the top with the func model. Setup and hold are then the values the chip must meet at the block's pins, and clock to output the arrival at the pin. The table gives the worst figure of each group and the largest departure of any port in it, in ns. No port departs by more than 5 ps at any corner (2,904 port checks).
+In func mode each port of the hit, readout, trigger and APB interfaces was given a delay of 0 from the edge of its clock port, with no uncertainty and the SDC's drivers, loads and derates, both in the flat netlist with its SPEF and in the top with the func model. In shift mode the same was done for scan_in and scan_out with the shift model. Setup and hold are then the values the chip must meet at the block's pins, and clock to output the arrival at the pin. The comparison fails when any port departs by more than 50 ps. The tables give the worst figure of each group and the largest departure of any port in it, in ns. No port departs by more than 5 ps in either mode at any corner (3,000 port checks, 2,904 of them in func).
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +219,57 @@ Each port of the hit, readout, trigger and APB interfaces was given a delay of 0
 
 APB counts 45 inputs because apb_paddr[0] and apb_paddr[1] are read by nothing.
 
+In shift mode every clock runs at 50 ns, and chain i runs from scan_in[i] to scan_out[i] on the clock of its flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, shift
+     - Ports
+     - slow flat
+     - slow model
+     - typ flat
+     - typ model
+     - fast flat
+     - fast model
+     - Largest departure
+   * - scan_in setup
+     - 8
+     - 1.755
+     - 1.755
+     - 0.930
+     - 0.930
+     - 0.453
+     - 0.453
+     - 0.000
+   * - scan_in hold
+     - 8
+     - 1.936
+     - 1.935
+     - 1.386
+     - 1.386
+     - 1.045
+     - 1.045
+     - -0.001
+   * - scan_out clock to output, latest
+     - 8
+     - 4.713
+     - 4.713
+     - 3.067
+     - 3.066
+     - 2.118
+     - 2.118
+     - -0.001
+   * - scan_out clock to output, earliest
+     - 8
+     - 2.105
+     - 2.105
+     - 1.298
+     - 1.298
+     - 0.853
+     - 0.852
+     - -0.001
+
 Departures and their fixes
 --------------------------
 
@@ -253,12 +327,47 @@ The third is the clock pin's capacitance. write_timing_model gives a clock pin t
 
 write_timing_model also writes VDD and VSS as signal inputs. They are rewritten as supply pins at the corner's voltage.
 
-The comparison was seen to fail on a bad input. ``make handoff-check-faults`` applies tests/cases/handoff_setup_arc.sed to a copy of the slow func model, which moves the rising setup arc of trg_l1a to 1.0 ns, and the comparison then fails on exactly that port:
+Checks seen failing
+-------------------
+
+``make handoff-check-faults`` plants one fault for each kind of check in copies of the views and passed on this run, with every check failing where it must. The cases are in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Planted fault
+     - Result
+   * - func comparison
+     - handoff_setup_arc.sed moves the rising setup arc of trg_l1a in the slow func model to 1.0 ns
+     - fails on that port alone
+   * - shift comparison
+     - handoff_scan_arc.sed moves the rising setup arc of scan_in[6] in the slow shift model to 4.0 ns
+     - fails on that port alone
+   * - stream
+     - handoff_gds_faults.py renames the top cell, draws a Metal2 box 10 um east of the die and deletes every Metal3 shape
+     - three failures, one for each
+   * - parasitics copy
+     - no slow file from sign-off, and a typical file one hour older than the final database
+     - both copies refused, and no hand-off SPEF written
+
+The lines of the failing runs:
 
 ::
 
-   departure: slow trg_l1a setup: model 0.991 ns, flat -0.645 ns, departs by +1.635 ns
+   departure: func slow trg_l1a setup: model 0.991 ns, flat -0.645 ns, departs by +1.635 ns
    HANDOFF COMPARISON FAILED: 1 of 968 port checks depart by more than 50 ps or lack a side
+
+   departure: shift slow scan_in[6] setup: model 3.963 ns, flat 1.755 ns, departs by +2.207 ns
+   HANDOFF COMPARISON FAILED: 1 of 32 port checks depart by more than 50 ps or lack a side
+
+   gds fail: top cells are quagga_tdc_renamed, not quagga_tdc
+   gds fail: extent (0.000 0.000) (2549.760 1160.460) differs from the die (0.000 0.000) (2537.760 1160.460)
+   gds fail: no shape on Metal3 (30/0) in quagga_tdc_renamed
+   HANDOFF GDS CHECK FAILED: 3 failures
+
+   build/quagga_tdc/handoff_fault/parasitics/slow_1p08V_125C.spef: no extraction from sign-off; run the sign-off command on build/quagga_tdc/9_final.odb first
+   build/quagga_tdc/handoff_fault/parasitics/typ_1p20V_25C.spef: sign-off's extraction is older than build/quagga_tdc/9_final.odb
 
 Skew schedule
 -------------
@@ -268,9 +377,10 @@ The routed arrivals are measured with the hand-off SPEF at each corner, so they 
 Not checked
 -----------
 
-- The GDS was copied, not read back. It is the finishing stage's stream of this database, and sign-off's drc and lvs on it were not run in this record.
-- The SPEF files are scaled from the nominal extraction, since no sign-off run preceded. Sign-off's own files were not compared with them.
+- The GDS was opened and its top cell, extent and routing layers checked. Sign-off's drc and lvs were not run on it in this record.
+- Sign-off ran its parasitics group alone. The rest of sign-off, and ``make signoff`` with the hand-off at its end, were not run, since that target rebuilds every stage.
 - The abstract was read and its pins and obstructions checked, but it was not placed or routed against in a chip floorplan.
-- The shift models were read back, but their port timing was not compared with flat timing, and the comparison leaves out the scan and reset ports in func too.
+- The func comparison leaves out the scan and reset ports, and the shift comparison every port but scan_in and scan_out. The reset arcs, which differ most between the modes, are therefore not compared in either.
 - Each model has one clock to output table for the earliest and the latest path of a port. That served here because every compared output is driven from a single register, and a port with paths of different length would need early and late libraries.
 - The netlist with supplies was linked and counted, not compared with the layout by LVS.
+- The fast views rest on the SRAM's -55 C Liberty, since the kit has no -40 C view of it.

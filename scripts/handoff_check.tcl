@@ -6,6 +6,9 @@ set corner $::env(HANDOFF_CORNER)
 set sdc_file $handoff_dir/${design}_${mode}_$corner.sdc
 set failures {}
 
+# shift mode is compared at the scan ports alone
+set compared_ports [expr {$mode eq "shift" ? "scan_*" : "*"}]
+
 proc fail {text} {
   lappend ::failures $text
   puts "read-back fail: $text"
@@ -36,11 +39,12 @@ proc zero_port_budgets {sdc_file} {
 
 # port timing
 # a row for each port and check: setup and hold at an input, the latest and earliest clock to output at an
-# output, in ns from the clock edge at the block's clock pin
-proc write_port_timing {ports file} {
+# output, in ns from the clock edge at the block's clock pin, for the ports that match a pattern
+proc write_port_timing {ports pattern file} {
   set stream [open $file w]
   foreach entry $ports {
     lassign $entry direction port
+    if {![string match $pattern $port]} continue
     foreach side {max min} {
       if {$direction eq "input"} {
         set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -156,9 +160,7 @@ if {$check eq "netlist"} {
   }
   puts [format "port slacks: %d against the committed constraints, largest difference %.4f ns" [dict size $expected] $worst]
 
-  if {$mode eq "func"} {
-    write_port_timing [zero_port_budgets $sdc_file] $work_dir/ports_flat_$corner.txt
-  }
+  write_port_timing [zero_port_budgets $sdc_file] $compared_ports $work_dir/ports_flat_${mode}_$corner.txt
 
 } elseif {$check eq "supplies"} {
   # netlist with supply connections
@@ -296,9 +298,7 @@ if {$check eq "netlist"} {
   set_timing_derate -cell_check -early 1.0 [get_cells u_block]
   set_timing_derate -cell_check -late 1.0 [get_cells u_block]
 
-  if {$mode eq "func"} {
-    write_port_timing [zero_port_budgets $sdc_file] $work_dir/ports_model_$corner.txt
-  }
+  write_port_timing [zero_port_budgets $sdc_file] $compared_ports $work_dir/ports_model_${mode}_$corner.txt
 }
 
 if {[llength $failures]} {
