@@ -162,6 +162,27 @@ xcheck-faults:
 	grep -q "^XCHECK FAIL: .* unknown control output" build/checks/xcheck_fault.log
 	@echo "reset check failed on the planted fault, as it must"
 
+# assertions bound into the matchers, the L1 banks and the derandomizer, on every run of the testbench
+.PHONY: assertion-checks assertion-check-faults
+assertion-checks:
+	scripts/assertion_checks.sh build/checks/assertions
+
+# each case plants one fault in a copy of an RTL file, and the check must fail on it with the named assertion
+define assertion_fault
+	mkdir -p build/checks/faults/$(1)
+	sed -f tests/cases/$(1).sed rtl/$(2) > build/checks/faults/$(1)/$(2)
+	test "$$(diff rtl/$(2) build/checks/faults/$(1)/$(2) | grep -c '^>')" -eq 1
+	! scripts/assertion_checks.sh build/checks/faults/$(1) rtl/$(2) build/checks/faults/$(1)/$(2) \
+		> build/checks/faults/$(1).log 2>&1
+	grep -q "ASSERTION FAILED $(3):" build/checks/faults/$(1).log
+endef
+
+assertion-check-faults:
+	$(call assertion_fault,matcher_stop_early,matcher.sv,stop_word)
+	$(call assertion_fault,hold_to_core_stuck,derandomizer.sv,write_clear)
+	$(call assertion_fault,l1_stage_valid_unreset,l1_buffer.sv,write_in_reset)
+	@echo "assertion checks failed on every planted fault, each with its own assertion"
+
 # sign-off groups for every landing
 SIGNOFF := signoff run signoff/quagga_tdc.toml
 
@@ -172,4 +193,4 @@ function-checks:
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
 
-ci: model-check xcheck xcheck-faults function-checks ci-place check-floorplan-faults check-constraint-faults early
+ci: model-check xcheck xcheck-faults assertion-checks function-checks ci-place check-floorplan-faults check-constraint-faults early

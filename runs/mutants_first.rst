@@ -54,3 +54,107 @@ Three survivors remain. Each was given a test aimed at it, and each is invisible
      - The register keeps clocking during reset and takes the pairing unit's valid output, which is low then. The only effect is one all-zero write to address 0 of bank 1 in the first reset cycle, which the matcher never reads before the next write there.
 
 These findings stand as weaknesses of the design, not of the testbench: the stop margin of 96 cycles is 31 cycles above the worst disorder at a depth of 4, so no port-level test can pin the exact stop edge, and the derandomizer's hold exchange (u_hold_to_core, and by the same reasoning u_hold_to_ro, which was not mutated) changes nothing at the ports while every reset lasts at least 250 ns.
+
+Fourth run, assertions bound into the units
+-------------------------------------------
+
+The three rules behind the survivors are now checked by assertions of the testbench, one module per unit, each bound into its unit with ``bind``. They run in a check of the project's own, ``make assertion-checks`` (scripts/assertion_checks.sh), which builds the RTL, the testbench and the assertion modules with Verilator against the kit's SRAM and cell models and runs all twelve runs of design.json with the sign-off's seed and period. The bench of design.json is unchanged, because the sign-off's design check counts every ``bind`` as the bench reaching inside the design. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module, bound to
+     - Rule checked
+   * - stop_word
+     - tb/matcher_checks.sv, ``matcher``
+     - Every word that an open search decides, with room in the output FIFO, ends the search exactly when (t - end), read as a signed 12-bit number, is greater than D = 96.
+   * - write_clear, read_clear
+     - tb/derandomizer_checks.sv, ``derandomizer``
+     - A pointer that is cleared from a nonzero value is cleared only while the other side holds, at the clearing edge and at the two edges before it, which a hold needs to pass the two-stage synchronizer into this clock. The checks start after the first derandomizer reset, since the pointers have no reset.
+   * - write_in_reset
+     - tb/l1_buffer_checks.sv, ``l1_buffer``
+     - Port A of the bank is not written at a clk_core edge while the bank's reset is asserted. The check starts after the first reset, and an edge in the same time step as the reset's fall is not counted, because it races the write stage's asynchronous clear in simulation.
+
+Each module prints ``ASSERTION FAILED NAME:`` when an assertion fires and ``ASSERTION NAME checked N times`` at the end of a run, and the check fails if any assertion was never evaluated over the twelve runs. The build and the run lines are:
+
+::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
+       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique -j 3
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module quagga_tdc_tb -o bench -Itb
+       RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v sg13g2_udp.v
+       sg13g2_stdcell.v (the files of design.json) tb/quagga_tdc_tb.sv tb/*_checks.sv
+   bench +verilator+seed+1 +test=reset_core +period_ns=8.3167
+
+The testbench's initial process becomes a single C++ function of about 235,000 lines, which gcc took 13 minutes to compile at -O1, so the model is built at -O0 (55 s) and the runs go three at a time. On the unchanged RTL every run passes:
+
+::
+
+   assertion write_clear checked 36 times
+   assertion read_clear checked 35 times
+   assertion write_in_reset checked 3460 times
+   assertion stop_word checked 67405 times
+   ASSERTION CHECKS PASS: 12 runs
+
+``make assertion-check-faults`` applies each case of tests/cases to a copy of one RTL file, requires exactly one changed line, and requires the check to fail with the named assertion. The cases for mutants 1 and 99 change every instance of their module, while the sign-off mutates only group 1. The case for mutant 13 ties the input of u_hold_to_core to 1 in derandomizer.sv, which holds that instance's first stage at 1 from the first clk_core edge on, because a change to sync_2ff.sv would reach every synchronizer of the design. Each mutant was also run by hand, limited to the instance that the sign-off names, and the same runs failed except where the table says otherwise.
+
+::
+
+   [9674000] %Error: matcher_checks.sv:37: Assertion failed in quagga_tdc_tb.dut.gen_group[3].u_matcher.u_matcher_checks.stop_word: ASSERTION FAILED stop_word: search with window end 827 ended on a word at 923, 96 cycles past it
+   [20378000] %Error: derandomizer_checks.sv:35: Assertion failed in quagga_tdc_tb.dut.u_derandomizer.u_derandomizer_checks.write_clear: ASSERTION FAILED write_clear: write pointer cleared from 385, clk_ro hold at the edges 000
+   [31697000] %Error: l1_buffer_checks.sv:23: Assertion failed in quagga_tdc_tb.dut.gen_group[0].u_l1_bank.u_l1_buffer_checks.write_in_reset: ASSERTION FAILED write_in_reset: port A writes address 0 while the bank is in reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule
+     - Assertion
+     - Case
+     - Caught by the project check
+     - Caught in the sign-off's mutant runs
+   * - 1, matcher.sv:357, stop base at end + 96
+     - the search stop word
+     - stop_word
+     - matcher_stop_early.sed
+     - yes, 12 of 12 runs (10 of 12 with group 1 alone, not triggerless and group_rate)
+     - no, the sign-off's bench may not reach inside the design
+   * - 13, sync_2ff.sv:12, u_hold_to_core first stage stuck at 1
+     - the hold exchange of the derandomizer reset
+     - write_clear
+     - hold_to_core_stuck.sed
+     - yes, reset_core, reset_ro and reset_sweep
+     - no, as for 1
+   * - 99, l1_buffer.sv:21, stage_valid of group 1 never reset
+     - no write to an SRAM while the logic behind it is in reset
+     - write_in_reset
+     - l1_stage_valid_unreset.sed
+     - yes, reset_core and reset_sweep
+     - no, as for 1
+
+``make function-checks`` on the same tree passed unchanged, with the design check's bench/inside item at 0 places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fourth run
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30 (one more proved equivalent), survivors 1, 13 and 99
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - lines
+     - 100% (696 of 696)
+     - 100% (696 of 696)
+   * - branches
+     - 97.5% (275 of 282)
+     - 97.5% (275 of 282)
+   * - twelve runs (rtl_simulation_s)
+     - 10.4 s
+     - 10.2 s
+
+The assertion check took 97 s and its faults 258 s on three cores beside a layout run, about 6 minutes together, so neither is in ``make ci``. Gate-level simulation was not run with the assertions, and the three mutants stay survivors of the sign-off's mutants check, which can only be answered there by a test at the ports.
