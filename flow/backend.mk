@@ -37,12 +37,22 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 eco: $(BUILD)/8_eco.odb
 ECO_INPUTS := flow/eco.tcl flow/scale_spef.py constraints/func.sdc
 
-$(BUILD)/stamps/eco1: $(BUILD)/8_route.odb $(ECO_INPUTS) FORCE
+# the clock ECO first brings the scheduled pins to their plan on the routed clock nets, so that the repair
+# rounds see the clocks that sign-off will
+$(BUILD)/stamps/clock_eco: $(BUILD)/8_route.odb flow/eco.tcl flow/clock_eco.tcl flow/skew_schedule.txt \
+		scripts/measure_setup.tcl scripts/clock_arrival.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/8_clock.odb: $(BUILD)/stamps/clock_eco
+	ECO_STEP=extract ECO_FROM=8_route ECO_TO=8_clock $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_clock_extract.log
+	ECO_FROM=8_route ECO_TO=8_clock $(BACKEND) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/logs/8_clock.log
+
+$(BUILD)/stamps/eco1: $(BUILD)/8_clock.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco1.odb: $(BUILD)/stamps/eco1
-	ECO_STEP=extract ECO_FROM=8_route ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1_extract.log
-	ECO_STEP=repair ECO_FROM=8_route ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1.log
+	ECO_STEP=extract ECO_FROM=8_clock ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1_extract.log
+	ECO_STEP=repair ECO_FROM=8_clock ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1.log
 
 $(BUILD)/stamps/eco: $(BUILD)/8_eco1.odb $(ECO_INPUTS) FORCE
 	$(stamp)
