@@ -13,7 +13,7 @@ config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
