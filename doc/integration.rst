@@ -1,135 +1,232 @@
 Quagga-TDC integration notes
 ============================
 
-Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip, between the analog strip to its south, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. Its behaviour at the ports is given in the Quagga-TDC interface document, and its design in the Quagga-TDC specification.
+Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-The block has no hierarchy of its own, so the chip times it through its Liberty model alone, and flat timing across a hierarchy does not apply.
+The block is not signed off yet, and the misses that stand open are listed with their figures in signoff/pending. Every figure below names the commit whose run produced it, and the figures of the release build replace them. Where no run has produced a figure, the make target that produces it is named instead.
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
-The outline is a rectangle with its long side south, about 2.2 times as wide as it is high. The first synthesis sets its size, which the floorplan step reports. Routing inside the block uses Metal1 to TopMetal1, and nothing is drawn on TopMetal2.
+The die is 2,537.76 x 1,160.46 um, fixed by the frozen outline of the specification. It is placed upright (R0) with its south edge facing the strip, because the south pin order follows the strip's positions from the west and ends with the serializer's pins at the east end. Signal pins are on Metal2, 2.4 um apart, on the north and south edges only. The pin order is the one of the Quagga-TDC specification (Floorplan, Pins), and the hand-off file pin_order.txt gives every pin with its edge, direction, layer and coordinates.
 
-Pins are on Metal2, 2.4 um apart, on the north and south edges only. Each group is centred at the fraction of its edge, from the west end, that flow/pin_order.txt gives, and that file is the pin order handed over.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Centre
-     - Group
-     - Pins, west to east
-   * - south
-     - 0.0144 + 0.02875 p
-     - strip position p (0 to 31), channel c = 8 x (p % 4) + p / 4
-     - hit_lead[c], hit_lead_fine[5c] to [5c+4], hit_trail[c], hit_trail_fine[5c] to [5c+4]
-   * - south
-     - 0.965
-     - readout
-     - ro_data[0] to ro_data[15], ro_valid, ro_ready
-   * - north
-     - 0.04
-     - scan
-     - scan_mode, scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]
-   * - north
-     - 0.25
-     - APB
-     - presetn, pclk, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr
-   * - north
-     - 0.50
-     - core and bunch clocks
-     - clk_core, clk_bx
-   * - north
-     - 0.56
-     - trigger
-     - rst_core_n, trg_l1a, trg_bcr, trg_ecr
-   * - north
-     - 0.85
-     - readout clock
-     - rst_ro_n, clk_ro
-
-The south order follows the strip, which presents the channels in tube order with four tube layers interleaved, and the serializer, whose pins face the east end of that edge.
-
-Supplies
---------
-
-The block has two supplies, VDD at 1.2 V nominal (1.08 V at the slow corner and 1.32 V at the fast one) and VSS. The SRAM array supply is tied to VDD inside the block. The block's vertical TopMetal1 straps are its supply pins, and the LEF abstract shows them.
-
-The chip grid's TopMetal2 straps run horizontally over the block, VDD and VSS alternating, at a pitch of 150 um for each net. The chip feeds the block only where those straps cross the block's TopMetal1 straps, with no ring and no other connection, so a block of core height H receives about H / 150 um straps of each net (seven of each at 1,100 um). The block's static IR drop limit of 2.5% per rail (30 mV at 1.2 V) is the block's share, counted from those crossings to the cells with the sustained workload's activity. The drop in the chip grid down to the crossings belongs to the chip's own share.
+Inside the block, signals are routed on Metal1 to TopMetal1. The abstract obstructs every routing layer from Metal1 to TopMetal1 over the whole outline, except for openings over the TopMetal1 supply straps, so no chip wire may cross the block on those layers. TopMetal2 belongs to the chip grid. Over the block it carries only the chip's supply straps at the positions given under Power, and chip signals must not be routed over the block on it either.
 
 Clocks
 ------
+
+All four clocks enter at pins on the north edge, and their generators are outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
+     - Period (ns)
      - Source
-     - Pin
+     - Pin position on the north edge
+     - Relation
    * - clk_core
      - 120.24 MHz
+     - 8.3167
      - chip clock generator
-     - north edge, middle
+     - middle, with clk_bx
+     - synchronous with clk_bx
    * - clk_bx
      - 40.08 MHz
-     - chip clock generator, edge-aligned with every third clk_core edge
-     - north edge, middle
+     - 24.9501
+     - chip clock generator
+     - middle, east of clk_core
+     - rises with every third rising edge of clk_core
    * - clk_ro
      - 80.16 MHz
+     - 12.4750
      - serializer PLL
-     - north edge, east part
+     - 0.85 of the edge from the west end, with rst_ro_n
+     - asynchronous to every other clock
    * - pclk
      - 20 MHz
+     - 50.0
      - slow control
-     - north edge, with the APB pins
+     - 0.25 of the edge, with the APB pins
+     - asynchronous to every other clock
 
-clk_core and clk_bx must arrive at the block's pins edge-aligned, and the chip routes them as a matched pair. The block's constraints give both no source latency and time the paths between them as synchronous, so any skew between the two pins adds directly to that boundary, which keeps about 0.1 ns of hold margin at the fast corner. clk_ro and pclk are asynchronous to every other clock, and the block synchronizes every crossing. Inside the block the insertion delay from each clock pin is at most 2.7 ns, and the Liberty model carries it.
+Every port is sampled or driven on the rising edge of its clock. In scan shift the tester drives all four clock ports at 20 MHz instead (see Scan and test).
 
-Drivers, loads and port budgets
--------------------------------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The constraints assume an sg13g2_buf_8 driving each clock port, an sg13g2_buf_4 driving every other input, and a load of 20 fF on every output. A stronger driver or a smaller load keeps the budgets, and a weaker driver or a larger load needs the constraints to be rerun.
+The port budgets of the block count from the mean arrival of each clock at the block's registers. A chip clock tree that treats a block clock pin as one sink must therefore deliver the edge to that pin early by the mean register arrival below, so that the block's registers see the edge together with the chip's own. The latest arrival is the insertion delay that the specification limits to 2.7 ns. The trees are the same in both modes, and so are these figures.
 
-Budgets count from the mean arrival of the clock at the block's registers, and the Liberty model relates them to the clock pins. The minimum input and output delays are 0 at every port.
+.. list-table:: Clock arrival inside the block, from the pin, in ns (routed design of 8b9da0f after its first repair round, nominal extraction, scripts/measure_clocks.tcl)
+   :header-rows: 1
 
-.. list-table::
+   * - Clock
+     - Sinks
+     - Mean at registers, slow
+     - Mean, typical
+     - Mean, fast
+     - Latest, slow
+     - Latest, typical
+     - Latest, fast
+   * - clk_core
+     - 8,245
+     - 1.793
+     - 1.170
+     - 0.820
+     - 2.002
+     - 1.293
+     - 0.918
+   * - clk_bx
+     - 17
+     - 2.045
+     - 1.294
+     - 0.898
+     - 2.046
+     - 1.294
+     - 0.899
+   * - clk_ro
+     - 87
+     - 1.181
+     - 0.760
+     - 0.529
+     - 1.193
+     - 0.770
+     - 0.539
+   * - pclk
+     - 240
+     - 1.039
+     - 0.679
+     - 0.473
+     - 1.115
+     - 0.720
+     - 0.513
+
+The sinks include the SRAM clock pins, which the skew schedule places early on purpose (see Hand-off views). ``make measure`` writes these figures for the final database into reports/measure_clocks.txt of the build.
+
+clk_bx against clk_core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_bx and clk_core must reach the block's pins edge-aligned, every rising edge of clk_bx together with a rising edge of clk_core. The block's constraints define both clocks at their pins with no source latency and no skew between them, and time the trigger messages from clk_bx into clk_core as ordinary synchronous paths. These paths lie inside the block, so the timing model does not show them, and the chip's timing run cannot check them. The skew that the chip leaves between the two pins adds directly to them, so it must stay within their slack.
+
+A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack.
+
+.. list-table:: Slack of the clk_bx to clk_core paths, in ns (routed design of 8b9da0f after its first repair round, nominal extraction, func constraints)
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack, the most by which clk_core may lag
+     - Setup slack, the most by which clk_bx may lag
+   * - slow
+     - 0.599
+     - 1.328
+   * - typical
+     - 0.355
+     - 3.819
+   * - fast
+     - 0.218
+     - 5.269
+
+The fast corner binds. On this design clk_core may reach its pin at most 0.218 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The hold slack already includes the block's hold uncertainty of 50 ps.
+
+Ports and budgets
+-----------------
+
+The constraints assume an sg13g2_buf_8 driving each clock port, an sg13g2_buf_4 driving every other input, and a load of 20 fF on every output, in both modes. They apply 5% on-chip variation to cell and net delays, and a setup uncertainty of 3% of each period with a hold uncertainty of 50 ps. Another driver or load changes the port timing in both directions, since a faster input also takes from hold, so the hand-off views must then be made again from constraints that state it.
+
+Each budget counts from the mean arrival of its clock at the block's registers. The constraints take as reference the register whose arrival lies nearest the clock's mean at every corner, which the sign-off command's SDC helper finds when they are read. The hand-off SDC files restate every budget from the clock port as a plain number, one file for each mode and corner. Every minimum delay is 0.
+
+.. list-table:: Functional mode (func)
    :header-rows: 1
 
    * - Interface
      - Ports
      - Clock
-     - Budget at the block's pins
+     - Input delay, max (ns)
+     - Output delay, max (ns)
    * - hit bus
-     - hit_lead, hit_lead_fine, hit_trail, hit_trail_fine
+     - hit_lead[31:0], hit_lead_fine[159:0], hit_trail[31:0], hit_trail_fine[159:0]
      - clk_core
-     - inputs valid 3.3 ns after the edge
+     - 3.3
+     -
    * - readout
-     - ro_data, ro_valid
+     - ro_data[15:0], ro_valid
      - clk_ro
-     - outputs valid 5.6 ns before the capturing edge
+     -
+     - 5.6
    * - readout
      - ro_ready
      - clk_ro
-     - input valid 6.875 ns after the edge (5.6 ns before the next)
+     - 6.875 (5.6 before the next edge)
+     -
    * - trigger
      - trg_l1a, trg_bcr, trg_ecr
      - clk_bx
-     - inputs valid 11.2 ns after the edge
+     - 11.2
+     -
    * - APB
-     - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata in, apb_prdata, apb_pready, apb_pslverr out
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0]
      - pclk
-     - 25 ns input and output delay
+     - 25.0
+     -
+   * - APB
+     - apb_prdata[31:0], apb_pready, apb_pslverr
+     - pclk
+     -
+     - 25.0
    * - scan
-     - scan_in[i], scan_out[i]
-     - the chain's clock
-     - half the period each way, in both modes
+     - scan_in[4:0], scan_out[4:0]
+     - clk_core
+     - 4.1584
+     - 4.1584
+   * - scan
+     - scan_in[5], scan_out[5]
+     - clk_bx
+     - 12.4751
+     - 12.4751
+   * - scan
+     - scan_in[6], scan_out[6]
+     - clk_ro
+     - 6.2375
+     - 6.2375
+   * - scan
+     - scan_in[7], scan_out[7]
+     - pclk
+     - 25.0
+     - 25.0
+   * - test controls
+     - scan_en, scan_mode
+     - none
+     - held at 0
+     -
    * - resets
      - rst_core_n, rst_ro_n, presetn
-     - none
-     - asynchronous, see Resets
+     - clk_core, clk_ro, pclk
+     - 0, and at most 8.3167 ns from the pin to any register
+     -
 
-In scan shift every port is held to half the shift period (25 ns) each way.
+.. list-table:: Scan shift mode (shift), every clock at 50 ns
+   :header-rows: 1
+
+   * - Clock
+     - Inputs, max 25 ns
+     - Outputs, max 25 ns
+   * - clk_core
+     - hit bus, scan_in[4:0]
+     - scan_out[4:0]
+   * - clk_bx
+     - trg_l1a, trg_bcr, trg_ecr, scan_in[5]
+     - scan_out[5]
+   * - clk_ro
+     - ro_ready, scan_in[6]
+     - ro_data[15:0], ro_valid, scan_out[6]
+   * - pclk
+     - APB inputs, scan_in[7]
+     - APB outputs, scan_out[7]
+
+In shift, scan_en and scan_mode are held at 1, and each reset has an input delay of 25 ns on the clock of its own logic and at most 50 ns from its pin to any register. The resets have no hold check in either mode.
+
+The timing models hold no driver, load, port delay or uncertainty of their own. Each input instead takes the slew that its stated driver gives it, and each clock pin the load into which its stated driver has its delay in the flat design. Their setup and hold arcs are measured with the 5% derates already in place, so the chip must not derate them again (``set_timing_derate -cell_check 1.0`` on the block's instance). Their delay arcs take the chip's derates as any cell does.
 
 Resets
 ------
@@ -141,70 +238,135 @@ All three resets are active low. Each may be asserted at any time, alone or with
 
    * - Reset
      - Clears
+     - After the release
    * - rst_core_n
-     - the clk_core and clk_bx logic, and every word not yet sent
+     - the clk_core and clk_bx logic, and through the derandomizer reset every word not yet sent
+     - Hit strobes and trigger inputs are taken from the third edge of their clock. clk_core works with the reset configuration until the first copy from pclk, within 1.6 us.
    * - rst_ro_n
-     - the readout, and every word not yet sent
+     - the readout, and through the derandomizer reset every word not yet sent
+     - The first half-word sent is the upper half of a header.
    * - presetn
      - the APB registers
+     - apb_pready is high from the third pclk edge, and clk_core takes the reset configuration with the next copy.
 
-With scan_mode high the synchronizers are bypassed and the reset pins reach the registers directly, so that the tester controls them.
+The resets may be released in any order. Frames flow only once both rst_core_n and rst_ro_n are released, since the derandomizer reset lasts until both have ended. A frame cut by a reset is lost whole, and the receiver discards a header that is not followed by a trailer before the next header.
 
-Scan
-----
+The derandomizer reset is started by the AND of the rst_core_n and rst_ro_n pins. One of the two must therefore not be released at the moment the other is asserted. A short high pulse of that AND could be seen by the synchronizer of one side and missed by the other, and the two sides would leave their holds at different times. Where the chip pulses the two resets separately, the second must be asserted at least 250 ns after the first was released, or before it is released.
 
-The block has full scan with eight chains, each in one clock domain. In shift, scan_en and scan_mode are held high and all four clock ports run at 20 MHz. In functional operation both are held low.
+With scan_mode high the synchronizers are bypassed and the reset pins reach the registers directly, so that the tester controls every reset (see Scan and test).
+
+Power
+-----
+
+The block has two supplies, VDD at 1.2 V nominal (1.08 V at the slow corner and 1.32 V at the fast one) and VSS. The SRAM array supply is tied to VDD inside the block. The block's supply pins are its vertical TopMetal1 straps, 33 of each net, 4.0 um wide, 75.6 um apart for each net and running the height of the core. Measured from the die's west edge, the VSS straps are centred at 40.32 + 75.6 k um and the VDD straps at 78.12 + 75.6 k um, for k = 0 to 32. The abstract shows them as the VDD and VSS pins.
+
+The chip grid feeds the block through horizontal TopMetal2 straps, VDD and VSS alternating, 150 um apart for each net. Measured from the die's south edge, the VDD straps must lie at y = 75 + 150 k um (k = 0 to 7) and the VSS straps at y = 150 + 150 k um (k = 0 to 6), with a via onto every block strap of the same net that they cross. This gives 264 feed points on VDD and 231 on VSS. The block has no ring and no other supply connection. The block's IR-drop figure assumes exactly these feed points, which scripts/power_sources.tcl writes into signoff/power_sources.toml from the final database (``make power-sources``). A chip grid at another pitch or offset needs that file written again for its crossings and the drop analysed again.
+
+Static IR drop is counted from the feed points to the cells, at the activity of the sustained workload run. The drops of the block and of the chip grid down to the feed points add, so the two levels share the requirement's static budget of 2.5% per rail (30 mV at 1.2 V).
+
+.. list-table:: Supply figures (sign-off run of b18747b, typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - static IR drop in the block at the workload's activity
+     - 0.097% (1.2 mV)
+     - 0.125% (1.5 mV)
+   * - share of the 2.5% budget used by the block
+     - 3.9%
+     - 5.0%
+   * - left to the chip grid down to the feed points
+     - 2.403%
+     - 2.375%
+   * - workload power
+     - 34.42 mW
+     - 34.42 mW
+   * - mean current at 1.2 V
+     - 28.7 mA
+     - 28.7 mA
+
+The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
+
+Scan and test
+-------------
+
+Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
+
+.. list-table:: Chains (scan stitching of b18747b)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 4
+     - clk_core
+     - 1,647 each
+   * - 5
+     - clk_bx
+     - 17
+   * - 6
+     - clk_ro
+     - 85
+   * - 7
+     - pclk
+     - 240
+
+The clock-tree stage (``make cts``) writes the chain lengths into reports/scan_chains.txt of the build, and the order of the flip-flops in every chain, from scan_in to scan_out, into scan_chains.txt. No chain ends on a synchronizer stage, so every scan_out is driven by a flip-flop of its own chain's clock.
+
+The chip's test controller drives the block as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-   * - 0 to 4
-     - clk_core
-   * - 5
-     - clk_bx
-   * - 6
-     - clk_ro
-   * - 7
-     - pclk
+   * - Phase
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - functional operation
+     - 0
+     - 0
+     - as under Clocks
+   * - shift
+     - 1
+     - 1
+     - all four clock ports at 20 MHz, clk_core and clk_bx from one source and in phase
+   * - capture
+     - 1
+     - 0
+     - pulses no closer than 50 ns
 
-Chain i runs from scan_in[i] to scan_out[i]. scan_en selects the scan path and opens every clock gate, and scan_mode bypasses the reset and derandomizer synchronizers. The chains are stitched after placement, and the flow reports their lengths. The longest clk_core chain holds about 1,970 flip-flops.
+scan_en and scan_mode must change only while all four clocks are stopped, because no mode times a path from either of them. In shift a scan_in may arrive up to 25 ns after the edge of its chain's clock, and a scan_out is valid 25 ns before the next edge, as in the shift table above. The shift constraints time every register path at 50 ns with scan_mode high, so capture at the shift period is covered and a faster capture is not. With scan_mode high the three reset pins reach the registers directly. The controller holds them high and steady while it shifts, since a reset pin that falls clears its registers at once. Loading the longest chain takes 1,647 x 50 ns = 82.35 us.
+
+In functional operation scan_en and scan_mode must be held low. scan_en also opens every clock gate, and scan_mode bypasses every reset synchronizer.
 
 Hand-off views
 --------------
 
-Each view is built from a clean checkout by the make target named, into build/quagga_tdc/handoff/. None is produced yet, and all are to be produced by the flow.
+``make handoff`` writes every view from the final database into build/quagga_tdc/handoff/, and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. The views were last written from the build of 6588184, whose outline and pins are those of the frozen design, and they must be written again from the release build.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - Target
-   * - GDS
-     - the routed block with the SRAM macros merged
-     - ``make gds``
-   * - LEF abstract
-     - outline, pins, TopMetal1 supply straps, routing blockages
-     - ``make lef``
-   * - Liberty timing model
-     - one per corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C with the SRAM's -55 C view), from the routed design with extracted parasitics
-     - ``make liberty``
-   * - netlist
-     - routed Verilog netlist with scan chains and hold buffers
-     - ``make netlist``
-   * - SPEF
-     - extracted parasitics at the slow and fast corners
-     - ``make spef``
-   * - SDC
-     - functional and shift constraints, written with the port budgets resolved to numbers
-     - ``make sdc``
-   * - pin order
-     - flow/pin_order.txt
-     - in the repository
-   * - skew schedule
-     - each scheduled clock pin's planned and routed arrival at the slow and fast corners
-     - ``make skew``
+   * - quagga_tdc.gds
+     - the routed block with the SRAM layouts merged, as sign-off checks it
+   * - quagga_tdc.lef
+     - abstract: outline, 511 signal pins on Metal2, VDD and VSS on the TopMetal1 straps, obstructions on Metal1 to TopMetal1
+   * - quagga_tdc_func_slow.lib, quagga_tdc_func_typ.lib, quagga_tdc_func_fast.lib, quagga_tdc_shift_slow.lib, quagga_tdc_shift_typ.lib, quagga_tdc_shift_fast.lib
+     - timing model for each mode and corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C with the SRAM's -55 C view), with VDD and VSS as supply pins
+   * - quagga_tdc.v, quagga_tdc_pg.v
+     - routed netlist with scan chains and hold buffers, without and with supply connections, fill cells left out
+   * - quagga_tdc_slow.spef, quagga_tdc_typ.spef, quagga_tdc_fast.spef
+     - extracted parasitics for each corner, sign-off's own where its run is newer than the final database, otherwise the nominal extraction scaled by 1.12, 1.0 and 0.88 as sign-off scales it
+   * - quagga_tdc_func_slow.sdc, quagga_tdc_func_typ.sdc, quagga_tdc_func_fast.sdc, quagga_tdc_shift_slow.sdc, quagga_tdc_shift_typ.sdc, quagga_tdc_shift_fast.sdc
+     - the committed constraints resolved on the final database, with every budget restated from the clock port as a number
+   * - pin_order.txt
+     - every signal pin with its edge, direction, layer and x and y in um, west to east along each edge
+   * - skew_schedule.txt
+     - every scheduled clock pin with its planned and routed arrival and offset at slow and fast, and the path that needs it
 
-``make handoff`` builds every view. The constraint sources take the mean clock arrival from the sign-off tool when they are read, so the SDC handed over is the one written out by the flow rather than the source files.
+The shift models differ from the func models at the reset pins, whose setup arcs move by several nanoseconds when scan_mode bypasses the synchronizers. A chip run of the test mode must therefore read the shift models.
+
+The skew schedule is internal to the block. Its SRAM clock pins are early by plan, which the timing models already contain, and the chip has nothing to balance for them. The file is handed over as the record of the routed arrivals against the plan of the Quagga-TDC specification (Skew schedule).

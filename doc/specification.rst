@@ -185,16 +185,16 @@ Four clocks enter at pins on the north edge, and their generators are outside th
      - 12.4750
      - serializer PLL
      - derandomizer read side, readout
-     - 86
+     - 85
    * - pclk
      - 50.0
      - slow control
      - APB registers, pclk side of both handshakes
      - 240
 
-Flip-flops are counted on the elaborated RTL at EDGE_FIFO_DEPTH = 6, synchronizers included.
+Flip-flops are counted in the scan chains of the synthesized netlist at EDGE_FIFO_DEPTH = 4, synchronizers included.
 
-clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge and their trees are balanced against each other, so that the boundary needs few hold buffers.
+clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge, and the clk_bx tree is delayed to the mean arrival of clk_core (see Clock tree), so that the boundary needs few hold buffers.
 
 clk_ro and pclk are asynchronous to every other clock. Every crossing passes through a two-stage synchronizer in the receiving clock, or is a data word that a handshake holds stable while a synchronized request qualifies it. Each crossing is bounded by set_max_delay of one clk_core period (8.3167 ns, and 50 ns in shift) with set_false_path -hold. No clock group is declared, so any path between unrelated clocks that is not in the table below is timed and fails.
 
@@ -241,6 +241,75 @@ clk_ro and pclk are asynchronous to every other clock. Every crossing passes thr
 The derandomizer's words cross in the SRAM array, written on port A in clk_core and read on port B in clk_ro. The macro has no timing arc between its ports, and the pointer synchronizers order the accesses as the interface document states under Requests that meet.
 
 Every clock has a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. Insertion delay, from the clock pin to every flip-flop and macro clock pin, is at most 2.7 ns at every corner and in both modes. Skew within each domain is at most 0.6 ns, apart from the pins of the skew schedule.
+
+Clock tree
+~~~~~~~~~~
+
+The macro rows block Metal1 to Metal4 across the whole core width but for the two column gaps, which are the only way across them below Metal5. A tree built over the whole clock sends its branches around the macros, and its estimates do not see those detours. clk_core is therefore built from the floorplan in three levels: a trunk of placed buffers that runs along the north band and down the two gaps, a pair of region drivers in each of nine regions, and leaf trees below the region drivers and the clock gates. The stage finds the macros, gaps and channel by query, and the tree builder makes only the leaf trees. Every trunk buffer and region driver is an sg13g2_buf_16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk buffer
+     - Place
+     - Drives
+   * - clk_core_root
+     - top row of the north band, at the clk_core pin
+     - both gap-top buffers and the north region's drivers
+   * - clk_core_west_top, clk_core_east_top
+     - top row of the north band, on the centre line of its gap
+     - the channel driver and the macro driver of its gap
+   * - clk_core_west_channel, clk_core_east_channel
+     - in its gap, at the middle of the channel's height
+     - the drivers of the channel regions beside its gap, and its south driver
+   * - clk_core_west_macros, clk_core_east_macros
+     - in its gap, one row above the channel driver
+     - the branches to the SRAM clock pins
+   * - clk_core_west_south, clk_core_east_south
+     - on the centre line of its gap, one row below the lower macro row
+     - the drivers of two south regions
+
+The SRAM branches have a driver of their own so that no trunk net has more than 8 loads, the kit's fanout limit, which binds clock nets too. The trunk buffers in the gaps belong to the clock lanes (see Floorplan, Macros and bands).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Fed from
+   * - north
+     - the north band
+     - clk_core_root
+   * - channel_west
+     - channel of the west column
+     - clk_core_west_channel
+   * - channel_middle_west
+     - west half of the middle column's channel
+     - clk_core_west_channel
+   * - channel_middle_east
+     - east half of the middle column's channel
+     - clk_core_east_channel
+   * - channel_east
+     - channel of the east column
+     - clk_core_east_channel
+   * - south_0, south_1
+     - the two west quarters of the core width, south of the channels
+     - clk_core_west_south
+   * - south_2, south_3
+     - the two east quarters, south of the channels
+     - clk_core_east_south
+
+Each region has one driver for its flip-flops and one for its clock gates, each placed at the centre of its sinks. clk_bx, clk_ro and pclk clock small areas near their pins, so each is one region fed from its pin.
+
+Clock nets are routed on Metal2 to Metal5, and the trees are sized and estimated with the mean RC of those layers. Metal5 crosses the macro rows, and Metal1 is left to the cells. Every clock net, the trunk included, uses the default width and spacing. A rule of twice the width and spacing on the trunk was tried, and the incremental detailed routing of the routed-design repairs could not keep those nets connected.
+
+The tree builder makes one leaf tree below each region driver and each clock gate, with sink clusters of at most 8 within 80 um and sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, avoiding the macros. Every clock net that still has more than 8 loads is then split below its driver. Its loads are halved along the longer side of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre. The fanout limit is met here because a split made after routing cuts routed clock nets.
+
+The units are balanced at the slow corner on placement estimates. A unit is the flip-flop driver of a region or a clock gate, and its arrival is the mean over the flip-flops below it. Clock gates are units of their own because their trees differ by up to a level, with 2 to 97 flip-flops behind a gate. Each unit is padded with sg13g2_buf_4 in front until its mean meets the latest unit mean of its clock, taken in the first round and kept as the target. A padding stage is about 0.14 ns at slow, so the coarse balance leaves a unit up to half a stage from the target. The last padding buffer of each padded unit, the one that drives it, is therefore tried at every size from sg13g2_buf_1 to sg13g2_buf_16, and each unit keeps the size whose mean comes nearest the target.
+
+The SRAM clock pins of the skew schedule are taken off their clock nets before the trees are built and branched after the balance, so that they skip the region and leaf levels and arrive early. A clk_core pin is branched from the macro driver of the nearer gap, and a pin of the middle column from the gap on its side of the core's centre line. The branch is a chain of sg13g2_buf_8 spaced evenly from the driver toward the pin. Its length (1 to 16 buffers) and the size of its first buffer (sg13g2_buf_4, sg13g2_buf_8 or sg13g2_buf_16) are those that miss the pin's slow and fast figures least, counted from the mean flip-flop arrival of the clock. The clk_ro tree is too shallow for an early pin, so its flip-flop driver is first padded until the mean of its flip-flops lies at least the planned offset plus 0.1 ns after the arrival of a pin branched from the clk_ro pin through a single buffer. The two clk_ro SRAM pins are then branched from the clk_ro pin in the same way. The matcher registers of the schedule are planned at nominal latency and take part in the balance like any other.
+
+Last, the clk_bx tree is delayed with sg13g2_buf_8 on its pin net until the mean arrival of its flip-flops meets the mean of clk_core at slow. The trigger message registers launch into clk_core at the same edge, so equal means leave that boundary with few hold buffers.
 
 Clock gates
 ~~~~~~~~~~~
@@ -618,26 +687,32 @@ The six macros (685.49 x 219.77 um, all signal pins on one long edge, Metal1 to 
 
    * - Band, north to south
      - Height (um)
+     - Frozen outline (um)
      - Contents
    * - north band
      - at least 60
+     - 63.73
      - trigger_unit, apb_regs
    * - upper macro row
      - 219.77
+     - 219.77
      - L1 banks 1 and 3, derandomizer 1
    * - channel
-     - at least 150, rounded down to rows
+     - at least 150
+     - 150.67
      - port logic of the column's two macros and their hold buffers
    * - lower macro row
      - 219.77
+     - 219.77
      - L1 banks 0 and 2, derandomizer 0
    * - south band
-     - core height less 649.5
+     - the rest of the core height
+     - 491.40
      - channel_capture 0 to 31 in pin order along the edge, the pairing units and coarse counter copies above them, and the readout output stage at the east end
 
-A 10 um halo is kept free of rows around each macro, which leaves 685.49 x 130 = 89,100 um2 of rows in each channel. The first placement shows whether two matchers and their write stages fit there at the placement density. If they do not, the channel grows at the expense of the south band, since the formula fixes the core height.
+The upper row is placed 60 um below the top of the core and the lower row 150 um below the upper one, each rounded down to the 3.78 um row grid, so the north band and the channel come out slightly larger. A 10 um halo is kept free of rows around each macro, which leaves about 685.49 x 130 = 89,100 um2 of rows in each channel for the logic of its two macros.
 
-Each column gap is (core width - 2,056.5) / 2, at least 120 um, and a placement blockage keeps logic out of it from the bottom of the lower macro to the top of the upper one. The blockage is hard, because with a soft one the repair buffers and the legalizer put cells into the gaps. The gaps carry the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
+Each column gap is (core width - 2,056.5) / 2, at least 120 um and about 231 um in the frozen outline, and logic is kept out of it from the bottom of the lower macro to the top of the upper one. Up to the clock tree a hard placement blockage covers each gap, because with a soft one the repair buffers and the legalizer put cells into the gaps. The clock-tree stage then replaces the two blockages with one exclusive region, clock_lanes, whose group holds only the trunk buffers placed in the gaps. The trunk thus crosses the macro rows without a detour, while logic and the repair buffers of every later stage stay out as before. The gaps carry the clock trunk, the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
 
 The first register behind each hit pin (its input register in channel_capture, reached through the port buffer) is placed before global placement and fixed there. Taken in pin order from the west, each takes the free site nearest its pin in the second to ninth rows above the south edge, and the first row is left to the port buffers. The placer then draws the rest of each channel_capture between these registers and its pairing unit. The distance in the hit-input budget is measured from the centre of the pin to the centre of the register, along x plus y, and the floorplan check holds every register to it.
 
@@ -670,6 +745,11 @@ On the south edge, position p (0 to 31 from the west) carries channel c = 8 x (p
      - 0.85
      - rst_ro_n, clk_ro
 
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on Metal1 to TopMetal1, and clock nets on Metal2 to Metal5 (see Clock tree). Metal1 to Metal5 have tracks on the cells' grid of 0.48 by 0.42 um, and TopMetal1 at a pitch of 2.28 um from an offset of 1.46 um. TopMetal2 has no tracks, and nothing of the block is drawn on it, because it belongs to the chip grid.
+
 Power grid
 ~~~~~~~~~~
 
@@ -678,26 +758,60 @@ Power grid
 
    * - Layer
      - Direction
+     - Width and pitch of each net (um)
      - Purpose
    * - Metal1
      - horizontal
+     - 0.44, every row
      - followpin rails of the standard-cell rows
    * - Metal5
      - horizontal
+     - 1.8, 37.8
      - straps across the core and over the macros, crossing the macros' Metal4 pins
    * - TopMetal1
      - vertical
-     - straps that are the block's supply pins
+     - 4.0, 75.6
+     - straps that are the block's supply pins, VDD and VSS 37.8 um apart
    * - TopMetal2
      - none
+     -
      - belongs to the chip grid
 
+The TopMetal1 straps are connected to the Metal1 rails and to the Metal5 straps, and the Metal5 straps over the macros to the macros' Metal4 pins. The offset of the TopMetal1 straps is chosen on the site grid to keep every strap as far as possible from the macro edges, because a strap that straddles a macro edge meets only the cut end of a Metal5 strap and gets no via.
+
 The macros' supply pins are vertical Metal4 stripes named VDD!, VDDARRAY! and VSS!, and VDDARRAY! is connected to VDD. VSS! and 8 of the 40 VDD! stripes run the full macro height. The other 32 VDD! stripes cover only the 47.0 um next to the pin edge, and the VDDARRAY! stripes the 166.4 um beyond 53.4 um. A Metal5 VDD strap must therefore cross each of these two bands of every macro, which straps of each net at a pitch of 40 um or less do wherever the macro rows fall. Static IR drop is analysed with the block fed only where the chip's TopMetal2 straps cross its TopMetal1 straps, as the integration notes describe.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+A project script holds the placed design, and every later database, to the floorplan. It fails on any of these misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - outline
+     - The core width is within one site (0.48 um) and the height within one row (3.78 um) of the formula under Outline.
+   * - macros
+     - Each column holds its two macros of the table above, aligned and fixed, the lower one MX and the upper one R0, with every signal pin on the edge that faces the channel. The outer columns are flush with the core edges.
+   * - bands and gaps
+     - The channel is 130 to 170 um, the north band 50 to 70 um and each column gap at least 120 um.
+   * - keep-outs
+     - No standard cell lies within the 10 um halo of a macro. Each gap is covered by a placement blockage or by the clock_lanes region, and holds no cell but fill and the members of the clock_lanes group.
+   * - pins
+     - Every pin is on Metal2 and on the north or south edge, in the order of flow/pin_order.txt, and the south order is the strip order followed by the readout. clk_core and clk_bx lie within 5% of the die width of the middle of the north edge, and clk_ro at least 20% of the width east of it.
+   * - hit input registers
+     - Each of the 384 hit pins reaches exactly one register through its buffers, within 150 um of the pin.
+   * - routing layers
+     - Signals use Metal1 to TopMetal1, supply pins TopMetal1 alone, and no supply shape, track or pin is on TopMetal2.
+   * - scan
+     - Every flip-flop is a scan flip-flop.
 
 Scan
 ----
 
-Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after the floorplan, and eight chains are stitched by location after global placement. No chain crosses a clock domain, and a register behind a clock gate belongs to the gate's source clock. No chain ends on the first stage of a synchronizer, so that scan_out is never driven by a stage that samples another clock. The chains are shared among the domains by flop count, with at least one chain for each domain.
+Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after the floorplan, and eight chains are stitched by location at the start of the clock-tree stage, on the detailed placement. No chain crosses a clock domain, and a register behind a clock gate belongs to the gate's source clock. No chain ends on the first stage of a synchronizer, so that scan_out is never driven by a stage that samples another clock. The chains are shared among the domains by flop count, with at least one chain for each domain.
 
 .. list-table::
    :header-rows: 1

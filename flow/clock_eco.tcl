@@ -238,13 +238,6 @@ if {[info exists ::env(CLOCK_ECO_DRY)]} {
 # the clock nets keep their layers and the cells stay in place, so only the touched nets lose their wires
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
 
-# the trunk rule comes off, as in the routed-design repair, since the incremental detailed route lost trunk pins
-# under it
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
 set_global_routing_layer_adjustment Metal1-Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1

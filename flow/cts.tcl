@@ -10,9 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/scan_stitch.tcl
 
 # clock wires
-# the trunk nets get twice the width and spacing
+# the trunk takes the default rule: under a non-default rule of twice the width and spacing, the incremental
+# detailed route of the routed-design repairs lost pins of the trunk nets and of the region feeders (DRT-0206 at
+# 8b9da0f, bff408d and e5ca5f0, also with the rule taken off after routing)
 clock_wires
-create_ndr -name clock_trunk -width {Metal2:Metal5 0.40} -spacing {Metal2:Metal5 0.42}
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
@@ -120,7 +121,6 @@ set core_sinks [$core_net getITerms]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set north_y [expr {$core_y1 - $row_height}]
 set root_net [place_buffer clk_core_root sg13g2_buf_16 [microns [$pin_box xMin]] $north_y $core_net]
-set trunk_nets [list $root_net]
 set feeders {}
 foreach span $gap_spans side {west east} {
   set x [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
@@ -129,7 +129,6 @@ foreach span $gap_spans side {west east} {
   set macro_net [place_buffer clk_core_${side}_macros sg13g2_buf_16 $x [expr {$channel_y + $row_height}] $top_net]
   set south_net [place_buffer clk_core_${side}_south sg13g2_buf_16 $x [expr {$lower_bottom - $row_height}] \
     $channel_net]
-  lappend trunk_nets $top_net $channel_net $macro_net $south_net
   dict set feeders $side channel $channel_net
   dict set feeders $side macros $macro_net
   dict set feeders $side south $south_net
@@ -206,13 +205,6 @@ foreach region [lsort [dict keys $region_sinks]] {
 foreach clock {clk_bx clk_ro pclk} {
   set net [[$block findBTerm $clock] getNet]
   region_drivers $clock all [$net getITerms] $net
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-foreach name [dict keys $subtrees] {
-  set net [[$block findInst $name] findITerm A]
-  assign_ndr -ndr clock_trunk -net [[$net getNet] getName]
 }
 
 # leaf trees

@@ -98,16 +98,6 @@ foreach inst [$block getInsts] {
     [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
 }
 
-# clock trunk rule
-# the detailed router of the second round lost pins of the trunk nets under their non-default rule (DRT-0206,
-# 'pin not visited' on clk_core_root_net and three more, at 8b9da0f and bff408d), so the rule is taken off once
-# the trunk is routed; its wide wires stay as they are, and any rerouted part takes the default rule
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 # repair
 # buffers are not removed, so that every net whose wiring changes belongs to a new, moved or resized cell
 global_route -start_incremental
