@@ -19,3 +19,10 @@ clock_lanes_trial,8b9da0f,4,global route (estimates),,,,,,,trial folder; clk_cor
 clock_lanes,8b9da0f,4,clock tree,0.101,0.000,,,,,placement estimates; scripted trunk in the column lanes and regional leaf trees
 clock_lanes,8b9da0f,4,global route,-0.175,-0.175,0.033,0,,,clock nets on Metal2 to Metal5
 clock_lanes,8b9da0f,4,routed repair (first round),-1.870,-66.5,-0.021,0,0,,before the repair; clk_core insertion 2.002 ns and skew 0.424 ns after it; 30 schedule misses; second round stopped (DRT-0206)
+clock_fanout,fcb0da1,4,global route,,,,,,,stopped: DPL-0033 on six fixed capture registers resized by the repair
+clock_fanout,bff408d,4,clock tree,0.153,0.000,,,,,placement estimates; 6 clock nets split to 8 loads; 432 hold buffers
+clock_fanout,bff408d,4,global route,0.000,0.000,0.050,0,,,slews held to 0.8 ns in its repair
+clock_fanout,bff408d,4,routed repair (first round),-0.294,-2.08,0.012,0,0,,-0.747 ns before; clk_core insertion 2.069 ns and skew 0.475 ns at slow; 11 schedule misses
+clock_fanout,bff408d,4,routed repair (second round),,,,,,,stopped: DRT-0206 on four trunk nets under the non-default rule
+clock_eco,e5ca5f0,4,clock ECO,,,,,,,7 SRAM branches shortened by one buffer on 8_route of bff408d
+clock_eco,e5ca5f0,4,routed repair (first round),,,,,,,stopped: DRT-0206 on clk_core_west_south_net and pclk with the rule taken off the routed trunk
