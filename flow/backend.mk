@@ -124,11 +124,12 @@ power-sources: $(BUILD)/9_final.odb
 # whole sign-off
 # every stage is rebuilt as its inputs' content requires, then the sign-off command, every project check and the
 # hand-off run; all of them run even when one fails, and the target fails if any did. The hand-off comes after the
-# sign-off command, since it copies the parasitics that the command extracts
+# sign-off command, since it copies the parasitics that the command extracts. The command writes its main figures
+# into runs/signoff.csv (--record), which is committed with the run's record
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	for check in xcheck scan-shift measure check-floorplan; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
 	done; \
