@@ -3,7 +3,7 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-The block is not signed off yet, and the misses that stand open are listed with their figures in signoff/pending. Every figure below names the commit whose run produced it, and the figures of the release build replace them. Where no run has produced a figure, the make target that produces it is named instead.
+Release 1.0 is not signed off. Its open misses are listed with their figures in signoff/pending and in the README. Every figure below names the commit whose run produced it, and the release build is that of 0f6a7a5.
 
 Outline and placement
 ---------------------
@@ -58,7 +58,7 @@ Insertion delay
 
 The port budgets of the block count from the mean arrival of each clock at the block's registers. A chip clock tree that treats a block clock pin as one sink must therefore deliver the edge to that pin early by the mean register arrival below, so that the block's registers see the edge together with the chip's own. The latest arrival is the insertion delay that the specification limits to 2.7 ns. The trees are the same in both modes, and so are these figures.
 
-.. list-table:: Clock arrival inside the block, from the pin, in ns (routed design of 8b9da0f after its first repair round, nominal extraction, scripts/measure_clocks.tcl)
+.. list-table:: Clock arrival inside the block, from the pin, in ns (release build of 0f6a7a5, final database, nominal extraction, scripts/measure_clocks.tcl)
    :header-rows: 1
 
    * - Clock
@@ -71,36 +71,36 @@ The port budgets of the block count from the mean arrival of each clock at the b
      - Latest, fast
    * - clk_core
      - 8,245
-     - 1.793
-     - 1.170
-     - 0.820
-     - 2.002
-     - 1.293
-     - 0.918
+     - 1.965
+     - 1.287
+     - 0.901
+     - 2.139
+     - 1.383
+     - 0.968
    * - clk_bx
      - 17
-     - 2.045
-     - 1.294
-     - 0.898
-     - 2.046
-     - 1.294
-     - 0.899
+     - 2.059
+     - 1.302
+     - 0.902
+     - 2.060
+     - 1.303
+     - 0.903
    * - clk_ro
      - 87
-     - 1.181
-     - 0.760
-     - 0.529
-     - 1.193
-     - 0.770
-     - 0.539
+     - 1.259
+     - 0.802
+     - 0.552
+     - 1.264
+     - 0.807
+     - 0.557
    * - pclk
      - 240
-     - 1.039
-     - 0.679
-     - 0.473
-     - 1.115
-     - 0.720
-     - 0.513
+     - 1.061
+     - 0.688
+     - 0.475
+     - 1.108
+     - 0.716
+     - 0.496
 
 The sinks include the SRAM clock pins, which the skew schedule places early on purpose (see Hand-off views). ``make measure`` writes these figures for the final database into reports/measure_clocks.txt of the build.
 
@@ -111,23 +111,23 @@ clk_bx and clk_core must reach the block's pins edge-aligned, every rising edge 
 
 A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack.
 
-.. list-table:: Slack of the clk_bx to clk_core paths, in ns (routed design of 8b9da0f after its first repair round, nominal extraction, func constraints)
+.. list-table:: Slack of the clk_bx to clk_core paths, in ns (release build of 0f6a7a5, final database, nominal extraction, func constraints)
    :header-rows: 1
 
    * - Corner
      - Hold slack, the most by which clk_core may lag
      - Setup slack, the most by which clk_bx may lag
    * - slow
-     - 0.599
-     - 1.328
+     - 0.458
+     - 1.459
    * - typical
-     - 0.355
-     - 3.819
+     - 0.249
+     - 3.939
    * - fast
-     - 0.218
-     - 5.269
+     - 0.143
+     - 5.375
 
-The fast corner binds. On this design clk_core may reach its pin at most 0.218 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The hold slack already includes the block's hold uncertainty of 50 ps.
+The fast corner binds. On this design clk_core may reach its pin at most 0.143 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The hold slack already includes the block's hold uncertainty of 50 ps.
 
 Ports and budgets
 -----------------
@@ -264,27 +264,27 @@ The chip grid feeds the block through horizontal TopMetal2 straps, VDD and VSS a
 
 Static IR drop is counted from the feed points to the cells, at the activity of the sustained workload run. The drops of the block and of the chip grid down to the feed points add, so the two levels share the requirement's static budget of 2.5% per rail (30 mV at 1.2 V).
 
-.. list-table:: Supply figures (sign-off run of b18747b, typical corner)
+.. list-table:: Supply figures (sign-off run of the release build of 0f6a7a5, typical corner)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - static IR drop in the block at the workload's activity
-     - 0.097% (1.2 mV)
-     - 0.125% (1.5 mV)
+     - 0.058% (0.69 mV)
+     - 0.047% (0.56 mV)
    * - share of the 2.5% budget used by the block
-     - 3.9%
-     - 5.0%
+     - 2.3%
+     - 1.9%
    * - left to the chip grid down to the feed points
-     - 2.403%
-     - 2.375%
+     - 2.442%
+     - 2.453%
    * - workload power
-     - 34.42 mW
-     - 34.42 mW
+     - 37.95 mW
+     - 37.95 mW
    * - mean current at 1.2 V
-     - 28.7 mA
-     - 28.7 mA
+     - 31.6 mA
+     - 31.6 mA
 
 The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
 
@@ -293,7 +293,7 @@ Scan and test
 
 Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
 
-.. list-table:: Chains (scan stitching of b18747b)
+.. list-table:: Chains (release build of 0f6a7a5)
    :header-rows: 1
 
    * - Chain
@@ -343,7 +343,7 @@ In functional operation scan_en and scan_mode must be held low. scan_en also ope
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database into build/quagga_tdc/handoff/, and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. The views were last written from the build of 6588184, whose outline and pins are those of the frozen design, and they must be written again from the release build.
+``make handoff`` writes every view from the final database into build/quagga_tdc/handoff/, and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. ``make signoff`` writes and checks them after the sign-off command, since the SPEF views are copies of the extraction that the command made.
 
 .. list-table::
    :header-rows: 1

@@ -634,7 +634,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
      - 8.0%
      - the limit is under 8%
 
-At placement estimates the clock-tree stage met the schedule: the SRAM clock pins were 0.91 to 1.02 ns early at slow and 0.40 to 0.47 ns at fast, and the matcher registers at most 0.145 ns late. The routed design of the first full pass misses it. Its SRAM clock pins are 1.00 to 1.47 ns early at slow and 0.44 to 0.81 ns at fast, and the matcher registers 0.29 to 0.50 ns late, because clock routes to the leaves between and beside the macros detour around them, which the tree's estimates do not see. The hold buffers of that design take 4.95% (2,987 buffers, 48,769 of 984,974 um2) of the standard-cell area. The misses stand in the pending list with their figures, and the run records give the detail.
+The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs. On the release build (0f6a7a5) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92% of the standard-cell area.
 
 Floorplan
 ---------

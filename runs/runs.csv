@@ -26,3 +26,8 @@ clock_fanout,bff408d,4,routed repair (first round),-0.294,-2.08,0.012,0,0,,-0.74
 clock_fanout,bff408d,4,routed repair (second round),,,,,,,stopped: DRT-0206 on four trunk nets under the non-default rule
 clock_eco,e5ca5f0,4,clock ECO,,,,,,,7 SRAM branches shortened by one buffer on 8_route of bff408d
 clock_eco,e5ca5f0,4,routed repair (first round),,,,,,,stopped: DRT-0206 on clk_core_west_south_net and pclk with the rule taken off the routed trunk
+release_1_0,0f6a7a5,4,global route,-0.003,-0.003,0.032,0,,,trunk on the default rule
+release_1_0,0f6a7a5,4,clock ECO,,,,,,,4 SRAM branches shortened by one buffer
+release_1_0,0f6a7a5,4,routed repair (first round),-0.436,-3.09,0.045,0,0,,-1.294 ns before
+release_1_0,0f6a7a5,4,routed repair (second round),-0.262,-0.354,0.035,0,0,,0 antenna violations
+release_1_0,0f6a7a5,4,sign-off,-0.262,,0.035,0,0,955082,SIGNOFF OPEN (slack, clocks, electrical); clk_core insertion 2.139 ns and skew 0.340 ns at slow; schedule met; floorplan check fails (9 diodes in the lanes, 1 register at 151.3 um)
