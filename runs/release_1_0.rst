@@ -158,6 +158,19 @@ Seven more diodes are reported in the same words. The floorplan check fails on t
 
 The clk_ro SRAM pins are -0.952 and -0.972 ns at slow and -0.419 and -0.429 ns at fast. The read-data and pointer registers of the matchers lie within -0.049 to +0.121 ns of their plan of 0 at slow and -0.030 to +0.051 ns at fast.
 
+Hand-off
+--------
+
+``make handoff`` wrote every view from the final database, with the SPEF views copied from this sign-off run's parasitics, and ``make handoff-check`` read each back in a fresh session (about 25 minutes together):
+
+::
+
+   HANDOFF GDS CHECK PASSED: quagga_tdc, die extent, 6 routing layers
+   func  slow   trigger   setup                    3    -0.971    -0.967             +0.004  trg_bcr
+   HANDOFF COMPARISON PASSED: 3000 port checks within 50 ps at func_slow, func_typ, func_fast, shift_slow, shift_typ, shift_fast
+
+The largest departure of a Liberty model from flat timing is 4 ps (trg_bcr setup at slow). ``make signoff`` exited with status 2, from the floorplan check alone.
+
 Open
 ----
 
@@ -173,4 +186,4 @@ Not run or not checked
 ----------------------
 
 - The stricter antenna deck of the kit's rules was not run on the final GDS.
-- The hand-off views were written and checked by ``make signoff`` as shown above; runs/handoff_views.rst records the earlier run on the database of 6588184.
+- runs/handoff_views.rst describes the hand-off checks in detail on the database of 6588184; for the release build only the summary below was read.

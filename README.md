@@ -45,7 +45,7 @@ The slack and electrical misses share a cause. The placer put some read-data reg
 | Power, workload at typical | | 37.95 mW | sign-off power, 0f6a7a5 |
 | DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 0f6a7a5 |
 | Antenna | none | none | sign-off antenna, 0f6a7a5 |
-| Hand-off views against flat timing | within 50 ps | every compared port within 5 ps (3,000 checks) | make handoff-check, 6588184; runs/handoff_views.rst |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps | make handoff-check, 0f6a7a5 |
 
 ## Tools
 
