@@ -78,7 +78,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan
 place: $(BUILD)/5_dplace.odb
 global-place: $(BUILD)/4_gplace.odb
 
-$(BUILD)/stamps/global_place: $(BUILD)/3_scan.odb flow/setup.tcl flow/global_place.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/global_place: $(BUILD)/3_scan.odb flow/setup.tcl flow/fixed_cells.tcl flow/global_place.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/4_gplace.odb: $(BUILD)/stamps/global_place
@@ -112,14 +112,17 @@ check-floorplan-faults: $(BUILD)/5_dplace.odb
 	grep -q "port registers: hit_trail.0. is [0-9.]* um from its register .*, more than 150 um" $(BUILD)/logs/floorplan_faults.log
 	@echo "floorplan check found every planted fault"
 
-# after the clock tree the check must report a logic cell in a clock lane and a gap that the lanes leave uncovered
+# after the clock tree the check must report a logic cell and a diode of a signal net in a clock lane and a gap that
+# the lanes leave uncovered, and must pass the diode on a lane buffer's gate
 .PHONY: check-lane-faults
 check-lane-faults: $(BUILD)/6_cts.odb
 	FAULT_DB=$(BUILD)/lane_faults.odb $(OPENROAD) tests/cases/lane_faults.tcl
 	! CHECK_DB=$(BUILD)/lane_faults.odb $(CHECK) > $(BUILD)/logs/lane_faults.log 2>&1
 	grep -q "keep-outs: .* lies in the column gap" $(BUILD)/logs/lane_faults.log
+	grep -q "keep-outs: lane_fault_diode lies in the column gap" $(BUILD)/logs/lane_faults.log
+	! grep -q "keep-outs: lane_trunk_diode" $(BUILD)/logs/lane_faults.log
 	grep -q "keep-outs: neither a placement blockage nor the clock lanes cover the column gap" $(BUILD)/logs/lane_faults.log
-	@echo "floorplan check found both lane faults"
+	@echo "floorplan check found the three lane faults and passed the lane diode"
 
 # the checks ahead of global placement must stop on every fault that the case plants, each with its own error
 .PHONY: check-constraint-faults
@@ -193,4 +196,5 @@ function-checks:
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
 
-ci: model-check xcheck xcheck-faults assertion-checks function-checks ci-place check-floorplan-faults check-constraint-faults early
+ci: model-check xcheck xcheck-faults assertion-checks antenna-strict-faults function-checks ci-place check-floorplan-faults \
+	check-constraint-faults early

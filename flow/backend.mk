@@ -5,7 +5,7 @@ BACKEND := openroad -no_init -exit -threads $(BACKEND_THREADS)
 .PHONY: cts
 cts: $(BUILD)/6_cts.odb
 
-$(BUILD)/stamps/cts: $(BUILD)/5_dplace.odb flow/setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/skew_schedule.txt \
+$(BUILD)/stamps/cts: $(BUILD)/5_dplace.odb flow/setup.tcl flow/fixed_cells.tcl flow/scan_stitch.tcl flow/cts.tcl flow/skew_schedule.txt \
 		scripts/clock_arrival.tcl constraints/func.sdc FORCE
 	$(stamp)
 
@@ -17,13 +17,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/stamps/cts
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 
-$(BUILD)/stamps/groute: $(BUILD)/6_cts.odb flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/groute: $(BUILD)/6_cts.odb flow/setup.tcl flow/route.tcl flow/antenna.tcl flow/fixed_cells.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/7_groute.odb: $(BUILD)/stamps/groute
 	ROUTE_STEP=global $(BACKEND) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
 
-$(BUILD)/stamps/route: $(BUILD)/7_groute.odb flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/route: $(BUILD)/7_groute.odb flow/setup.tcl flow/route.tcl flow/antenna.tcl flow/fixed_cells.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/8_route.odb: $(BUILD)/stamps/route
@@ -35,11 +35,11 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 # routes that the first one made, which detour around the macros more than its estimates allow
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
-ECO_INPUTS := flow/eco.tcl flow/scale_spef.py constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py constraints/func.sdc
 
 # the clock ECO first brings the scheduled pins to their plan on the routed clock nets, so that the repair
 # rounds see the clocks that sign-off will
-$(BUILD)/stamps/clock_eco: $(BUILD)/8_route.odb flow/eco.tcl flow/clock_eco.tcl flow/skew_schedule.txt \
+$(BUILD)/stamps/clock_eco: $(BUILD)/8_route.odb flow/eco.tcl flow/antenna.tcl flow/clock_eco.tcl flow/skew_schedule.txt \
 		scripts/measure_setup.tcl scripts/clock_arrival.tcl constraints/func.sdc FORCE
 	$(stamp)
 
@@ -130,13 +130,42 @@ power-sources: $(BUILD)/9_final.odb
 signoff: finish
 	status=0; \
 	$(SIGNOFF) --record || status=1; \
-	for check in xcheck scan-shift measure check-floorplan; do \
+	for check in xcheck scan-shift measure check-floorplan antenna-strict; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
 	done; \
 	for target in handoff handoff-check; do \
 		$(MAKE) --no-print-directory $$target || { echo "hand-off $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# stricter antenna check
+# a run-time copy of the kit's antenna deck that lets a diode protect a gate only where the metal being judged, or
+# a lower one, joins them (scripts/antenna_strict.py); the sign-off command runs the kit's own deck. The fault
+# case is the kit's inverter with a Metal2 plate on its input
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT := $(BUILD)/antenna_strict
+
+.PHONY: antenna-strict antenna-strict-faults
+antenna-strict: $(BUILD)/9_final.gds
+	mkdir -p $(ANTENNA_STRICT)
+	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT)/strict.drc
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$< -rd topcell=$(DESIGN) \
+		-rd report=$(ANTENNA_STRICT)/antenna.lyrdb -rd threads=$(BACKEND_THREADS) > $(ANTENNA_STRICT)/antenna.log 2>&1
+	python3 scripts/antenna_strict.py report $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_STRICT)/antenna.log 2>&1 \
+		| tee $(ANTENNA_STRICT)/summary.txt
+
+antenna-strict-faults:
+	mkdir -p $(ANTENNA_STRICT)/faults
+	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT)/faults/strict.drc
+	klayout -b -r tests/cases/antenna_strict_fault.py -rd gds=$(ANTENNA_STRICT)/faults/fault.gds
+	klayout -b -r $(ANTENNA_STRICT)/faults/strict.drc -rd input=$(ANTENNA_STRICT)/faults/fault.gds \
+		-rd topcell=antenna_fault -rd report=$(ANTENNA_STRICT)/faults/antenna.lyrdb -rd threads=2 \
+		> $(ANTENNA_STRICT)/faults/antenna.log 2>&1
+	! python3 scripts/antenna_strict.py report $(ANTENNA_STRICT)/faults/antenna.lyrdb \
+		$(ANTENNA_STRICT)/faults/antenna.log > $(ANTENNA_STRICT)/faults/summary.txt 2>&1
+	grep -q "Ant.b_Metal2 .* 2 violations" $(ANTENNA_STRICT)/faults/summary.txt
+	grep -q "ANTENNA CHECK FAILED" $(ANTENNA_STRICT)/faults/summary.txt
+	@echo "stricter antenna check failed on the planted plate"
 
 # scan shift
 # every chain is flushed and shifted through in a simulation of the netlist with the kit's cell models

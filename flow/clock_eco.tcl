@@ -1,4 +1,5 @@
 source scripts/measure_setup.tcl
+source flow/antenna.tcl
 
 set build_dir $::env(BUILD_DIR)
 set from $::env(ECO_FROM)
@@ -252,7 +253,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
 set violations [check_antennas]
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
+  repair_antenna_round -ratio_margin 20
   global_connect
   detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
   set violations [check_antennas]

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source scripts/clock_arrival.tcl
+source flow/fixed_cells.tcl
 
 read_db $build_dir/5_dplace.odb
 prepare_timing
@@ -282,6 +283,54 @@ proc split_clock_fanout {} {
   return $split
 }
 utl::info FLW 59 "[split_clock_fanout] clock nets over 8 loads split below their driver"
+
+# leaf buffers beside their sinks
+# the tree builder puts a leaf buffer at its tree's branch point. Where a clock gate's registers lie on both sides
+# of a macro row, that point falls on the macro, and legalization took the buffer to the macro's edge: at 0f6a7a5,
+# clkbuf_3_2_0_u_packer.gen_entry[4].entry_clk stood in the channel, about 770 um from its five registers in the
+# north band, and gave 162.6 ps of clock slew at typical against 150. A buffer whose loads are all register or
+# latch clock pins, and that stands more than 100 um (Manhattan) from their centre, moves to that centre
+proc place_leaves_at_sinks {} {
+  set moved 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set leaf 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        set master [[$term getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [regexp {^sg13g2_s?lgcp_} [$master getName]]} {
+          set leaf 0
+        }
+        set box [$term getBBox]
+        set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        incr count
+      }
+    }
+    if {$driver eq "" || !$leaf || !$count || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {[$driver getGroup] ne "NULL"} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set box [$driver getBBox]
+    set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) + \
+      abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+    if {$distance <= 100.0} continue
+    set width [microns [[$driver getMaster] getWidth]]
+    set x [expr {$::core_x0 + round(($x - $width / 2 - $::core_x0) / $::site_width) * $::site_width}]
+    set y [expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}]
+    $driver setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    utl::info FLW 111 [format "%-56s moved %6.1f um to the centre of its %d sinks" [$driver getName] $distance $count]
+    incr moved
+  }
+  return $moved
+}
+utl::info FLW 112 "[place_leaves_at_sinks] leaf clock buffers moved beside their sinks"
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/6_cts_leaf.odb
@@ -637,9 +686,11 @@ write_db $build_dir/6_cts_tree.odb
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints constraints/func.sdc
+set fixed [fixed_masters]
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+restore_fixed_masters $fixed
 detailed_placement
 check_placement -verbose
 global_connect

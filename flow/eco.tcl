@@ -4,6 +4,8 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+source flow/antenna.tcl
+source flow/fixed_cells.tcl
 
 # extraction
 # a session of its own, because extract_parasitics drops the router's patches from the database in memory
@@ -140,14 +142,15 @@ foreach inst [$block getInsts] {
 }
 
 # slew, capacitance and fanout, then setup and hold
+set fixed [fixed_masters]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+restore_fixed_masters $fixed
 
 # legalization of the new and resized cells
 # the cells that the repair left alone are locked, so that only new and resized cells move and few nets lose
-# their wires
-# a resized cell may move even where it was fixed, such as a hit input register beside its pin
+# their wires; fixed cells have their masters back and do not move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -207,7 +210,7 @@ set rounds 0
 while {$violations > 0 && $rounds < 3} {
   write_db $build_dir/${to}_unrepaired.odb
   if {[catch {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
+    repair_antenna_round -ratio_margin 20
     global_connect
     detailed_route -output_drc $build_dir/reports/${to}_drc.rpt -verbose 1
   } message]} {

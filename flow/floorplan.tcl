@@ -101,9 +101,12 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
 
 # macro columns
 # L1 banks 0 and 1 west, 2 and 3 in the middle, derandomizer 0 and 1 east; pins are on the master's south edge,
-# so the lower macro is mirrored (MX) and both face the channel between them
+# so the lower macro is mirrored (MX) and both face the channel between them. The channel holds the port logic
+# of both macros and the two matchers that read them; at 150 um (89,100 um2 of rows) the matchers, about
+# 58,500 um2 each after placement, did not fit, and the placer split them across the lower macro row, whose
+# read-data paths then missed setup (-0.262 ns at 0f6a7a5). At 300 um each matcher lies in its channel
 set north_band 60.0
-set channel 150.0
+set channel 300.0
 set upper_y [expr {floor(($core_y1 - $north_band - $macro_height - $core_y0) / $row_height) * $row_height + $core_y0}]
 set lower_y [expr {floor(($upper_y - $channel - $macro_height - $core_y0) / $row_height) * $row_height + $core_y0}]
 set column_x [list $core_x0 \
@@ -191,6 +194,7 @@ puts $summary [format "die                %8.2f x %.2f um" $die_x1 $die_y1]
 puts $summary [format "utilization        %8.1f %%" $utilization]
 puts $summary [format "with split ties    %8.1f %%" $placed_utilization]
 puts $summary [format "column gaps        %8.2f um" [expr {($core_width - 3 * $macro_width) / 2}]]
+puts $summary [format "channel            %8.2f um" [expr {$upper_y - $lower_y - $macro_height}]]
 puts $summary [format "south band         %8.2f um" [expr {$lower_y - $core_y0}]]
 puts $summary [format "north band         %8.2f um" [expr {$core_y1 - $upper_y - $macro_height}]]
 if {$widened} {

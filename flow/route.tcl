@@ -1,4 +1,6 @@
 source flow/setup.tcl
+source flow/antenna.tcl
+source flow/fixed_cells.tcl
 
 set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
@@ -29,18 +31,6 @@ proc report_routed_timing {stage} {
   report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
   sta::redirect_file_end
   puts [exec head -20 $file]
-}
-
-# resized hit input registers
-# the registers beside the hit pins are fixed, and one that the repair resizes overlapped its neighbour (DPL-0033
-# at fcb0da1), so it is legalized with the other cells
-proc release_resized {fixed} {
-  dict for {name master} $fixed {
-    set inst [[ord::get_db_block] findInst $name]
-    if {[[$inst getMaster] getName] ne $master} {
-      $inst setPlacementStatus PLACED
-    }
-  }
 }
 
 if {$step eq "global"} {
@@ -100,17 +90,12 @@ if {$step eq "global"} {
   # nets on sg13g2_buf_1 at 0.16 pF and 1.0 ns, which detailed routing took to 0.27 pF and 1.7 ns (setup -1.870 ns
   # before the routed-design repair)
   set_max_transition 0.8 [current_design]
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-      dict set fixed [$inst getName] [[$inst getMaster] getName]
-    }
-  }
+  set fixed [fixed_masters]
   repair_design
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 
-  release_resized $fixed
+  restore_fixed_masters $fixed
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_incremental.rpt
@@ -119,13 +104,13 @@ if {$step eq "global"} {
   # legalizing the repair buffers moves their neighbours, which leaves a few hold paths short again
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05 -verbose
-  release_resized $fixed
+  restore_fixed_masters $fixed
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_hold.rpt
 
   # antennas
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antenna_round -iterations 5 -ratio_margin 20
   check_placement -verbose
   global_connect
   check_antennas -report_file $build_dir/reports/7_antennas.txt
@@ -147,7 +132,7 @@ if {$step eq "global"} {
   # each repair round needs the router again, as the diodes move wires
   set violations [check_antennas]
   for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
+    repair_antenna_round -ratio_margin 20
     global_connect
     detailed_route {*}$arguments
     write_db $build_dir/8_route.odb

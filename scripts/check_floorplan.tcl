@@ -121,7 +121,7 @@ if {[dict size $columns] != 3 || [llength [concat {*}[dict values $columns]]] !=
       miss "macros: column $column is not aligned"
     }
     set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
-    if {$channel < 130.0 || $channel > 170.0} {
+    if {$channel < 280.0 || $channel > 320.0} {
       miss [format "macros: channel of column %d is %.1f um" $column $channel]
     }
     foreach {inst side} [list [dict get $columns $column 0] top [dict get $columns $column 1] bottom] {
@@ -166,8 +166,9 @@ if {[dict size $columns] != 3 || [llength [concat {*}[dict values $columns]]] !=
 }
 
 # keep-outs
-# no standard cell within the 10 um halo of a macro, and none in a column gap but the clock-lane buffers and
-# fill; a placement blockage covers each gap until the clock tree, and the clock lanes' exclusive region after it
+# no standard cell within the 10 um halo of a macro, and none in a column gap but the clock-lane buffers, the
+# antenna diodes on their gates and fill; a placement blockage covers each gap until the clock tree, and the clock
+# lanes' exclusive region after it
 set halo [expr {round(10.0 * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -207,8 +208,22 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set group [$inst getGroup]
-  set lane_cell [expr {($group ne "NULL" && [$group getName] eq "clock_lanes") || \
-    [string match sg13g2_fill_* [[$inst getMaster] getName]]}]
+  set master [[$inst getMaster] getName]
+  set lane_cell [expr {[string match sg13g2_fill_* $master] || ($group ne "NULL" && [$group getName] eq "clock_lanes" &&
+    [string match sg13g2_buf_* $master])}]
+  # a diode in the lanes belongs to them only if it protects the gate of a lane buffer
+  if {$group ne "NULL" && [$group getName] eq "clock_lanes" && $master eq "sg13g2_antennanp"} {
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL"} {
+      foreach term [$net getITerms] {
+        set load [$term getInst]
+        if {$load ne $inst && [$term isInputSignal] && [$load getGroup] ne "NULL" &&
+            [[$load getGroup] getName] eq "clock_lanes" && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          set lane_cell 1
+        }
+      }
+    }
+  }
   foreach keepout $keepouts {
     if {$lane_cell && [lindex $keepout 0] eq "column gap"} continue
     if {[overlaps $cell [lindex $keepout 1]]} {
