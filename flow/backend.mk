@@ -143,13 +143,13 @@ signoff: finish
 # a lower one, joins them (scripts/antenna_strict.py); the sign-off command runs the kit's own deck. The fault
 # case is the kit's inverter with a Metal2 plate on its input
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_STRICT := $(BUILD)/antenna_strict
+ANTENNA_STRICT := $(abspath $(BUILD)/antenna_strict)
 
 .PHONY: antenna-strict antenna-strict-faults
 antenna-strict: $(BUILD)/9_final.gds
 	mkdir -p $(ANTENNA_STRICT)
 	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT)/strict.drc
-	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$< -rd topcell=$(DESIGN) \
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $<) -rd topcell=$(DESIGN) \
 		-rd report=$(ANTENNA_STRICT)/antenna.lyrdb -rd threads=$(BACKEND_THREADS) > $(ANTENNA_STRICT)/antenna.log 2>&1
 	python3 scripts/antenna_strict.py report $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_STRICT)/antenna.log 2>&1 \
 		| tee $(ANTENNA_STRICT)/summary.txt
