@@ -31,8 +31,11 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 
 # timing repair on the routed design
 # setup, hold and the electrical limits are repaired with extracted parasitics, and only the nets of changed
-# cells are routed again; a design that already meets them passes through unchanged. The second round sees the
-# routes that the first one made, which detour around the macros more than its estimates allow
+# cells are routed again; a design that already meets them passes through unchanged. Each round sees the routes
+# that the one before made, which detour more than its estimates allow: at 51f9159 the first round's repair
+# estimated -0.04 ns and its rerouted nets gave -0.773 ns, which the next round's estimate brought to -0.068 ns
+# with 6 resized cells, and its rerouted nets left -0.058 ns on two endpoints (sign-off's figure too). Three
+# rounds run
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py constraints/func.sdc
@@ -54,12 +57,19 @@ $(BUILD)/8_eco1.odb: $(BUILD)/stamps/eco1
 	ECO_STEP=extract ECO_FROM=8_clock ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1_extract.log
 	ECO_STEP=repair ECO_FROM=8_clock ECO_TO=8_eco1 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco1.log
 
-$(BUILD)/stamps/eco: $(BUILD)/8_eco1.odb $(ECO_INPUTS) FORCE
+$(BUILD)/stamps/eco2: $(BUILD)/8_eco1.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/8_eco2.odb: $(BUILD)/stamps/eco2
+	ECO_STEP=extract ECO_FROM=8_eco1 ECO_TO=8_eco2 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco1 ECO_TO=8_eco2 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2.log
+
+$(BUILD)/stamps/eco: $(BUILD)/8_eco2.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
-	ECO_STEP=extract ECO_FROM=8_eco1 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
-	ECO_STEP=repair ECO_FROM=8_eco1 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	ECO_STEP=extract ECO_FROM=8_eco2 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco2 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
 # fill, final database, DEF, netlist, parasitics and GDS
 .PHONY: finish
