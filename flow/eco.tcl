@@ -81,9 +81,27 @@ timing_summary ${to}_before
 # and setup does not
 set_max_fanout 8 [current_design]
 set_max_transition 0.8 [current_design]
+# fanout is counted on the database: OpenSTA's sta::max_fanout_violation_count stopped the third round of d90418c
+# with signal 11 (sta::CheckFanouts::check) on a design that met setup and hold. A load is an input pin or an
+# output port on the net; antenna diodes are no load, as in sign-off
+proc fanout_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads [llength [lsearch -all [lmap term [$net getBTerms] {$term getIoType}] OUTPUT]]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr misses
+    }
+  }
+  return $misses
+}
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [fanout_misses]}]
 }
 
 # the stage changes nothing when the routed design already meets timing and the electrical limits
