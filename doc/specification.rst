@@ -303,7 +303,7 @@ Each region has one driver for its flip-flops and one for its clock gates, each 
 
 Clock nets are routed on Metal2 to Metal5, and the trees are sized and estimated with the mean RC of those layers. Metal5 crosses the macro rows, and Metal1 is left to the cells. Every clock net, the trunk included, uses the default width and spacing. A rule of twice the width and spacing on the trunk was tried, and the incremental detailed routing of the routed-design repairs could not keep those nets connected.
 
-The tree builder makes one leaf tree below each region driver and each clock gate, with sink clusters of at most 8 within 80 um and sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, avoiding the macros. Every clock net that still has more than 8 loads is then split below its driver. Its loads are halved along the longer side of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre. The fanout limit is met here because a split made after routing cuts routed clock nets.
+The tree builder makes one leaf tree below each region driver and each clock gate, with sink clusters of at most 8 within 80 um and sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, avoiding the macros. Every clock net that still has more than 8 loads is then split below its driver. Its loads are halved along the longer side of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre. The fanout limit is met here because a split made after routing cuts routed clock nets. The tree builder puts a leaf buffer at its tree's branch point, and where a clock gate's flip-flops lie on both sides of a macro row that point falls on the macro and the buffer was legalized to the macro's edge, up to about 770 um from its flip-flops. A buffer that drives only flip-flop or latch clock pins and stands more than 100 um from their centre is therefore moved to that centre before the balance.
 
 The units are balanced at the slow corner on placement estimates. A unit is the flip-flop driver of a region or a clock gate, and its arrival is the mean over the flip-flops below it. Clock gates are units of their own because their trees differ by up to a level, with 2 to 97 flip-flops behind a gate. Each unit is padded with sg13g2_buf_4 in front until its mean meets the latest unit mean of its clock, taken in the first round and kept as the target. A padding stage is about 0.14 ns at slow, so the coarse balance leaves a unit up to half a stage from the target. The last padding buffer of each padded unit, the one that drives it, is therefore tried at every size from sg13g2_buf_1 to sg13g2_buf_16, and each unit keeps the size whose mean comes nearest the target.
 
@@ -634,7 +634,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
      - 8.0%
      - the limit is under 8%
 
-The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs. On the release build (0f6a7a5) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92% of the standard-cell area.
+The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs. On the release build (0f6a7a5) and on the build of 51f9159 every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92% and 0.97% of the standard-cell area.
 
 Floorplan
 ---------
@@ -698,23 +698,27 @@ The six macros (685.49 x 219.77 um, all signal pins on one long edge, Metal1 to 
      - 219.77
      - L1 banks 1 and 3, derandomizer 1
    * - channel
-     - at least 150
-     - 150.67
-     - port logic of the column's two macros and their hold buffers
+     - at least 300
+     - 301.87
+     - port logic of the column's two macros, their hold buffers and the two matchers that read them
    * - lower macro row
      - 219.77
      - 219.77
      - L1 banks 0 and 2, derandomizer 0
    * - south band
      - the rest of the core height
-     - 491.40
+     - 340.20
      - channel_capture 0 to 31 in pin order along the edge, the pairing units and coarse counter copies above them, and the readout output stage at the east end
 
-The upper row is placed 60 um below the top of the core and the lower row 150 um below the upper one, each rounded down to the 3.78 um row grid, so the north band and the channel come out slightly larger. A 10 um halo is kept free of rows around each macro, which leaves about 685.49 x 130 = 89,100 um2 of rows in each channel for the logic of its two macros.
+The upper row is placed 60 um below the top of the core and the lower row 300 um below the upper one, each rounded down to the 3.78 um row grid, so the north band and the channel come out slightly larger. A 10 um halo is kept free of rows around each macro, which leaves about 685.49 x 282 = 193,000 um2 of rows in each channel for the logic of its two macros. The channel was first 150 um (89,100 um2 of rows). The two matchers of a column, about 58,500 um2 each after placement, did not fit, so the placer split them across the lower macro row, and their read-data paths crossed it twice and missed setup on the routed design. At 300 um the placer puts each matcher in its channel (runs record Channel height and SRAM port registers).
 
 Each column gap is (core width - 2,056.5) / 2, at least 120 um and about 231 um in the frozen outline, and logic is kept out of it from the bottom of the lower macro to the top of the upper one. Up to the clock tree a hard placement blockage covers each gap, because with a soft one the repair buffers and the legalizer put cells into the gaps. The clock-tree stage then replaces the two blockages with one exclusive region, clock_lanes, whose group holds only the trunk buffers placed in the gaps. The trunk thus crosses the macro rows without a detour, while logic and the repair buffers of every later stage stay out as before. The gaps carry the clock trunk, the pairing outputs up into the channels, the accept broadcast and configuration down from the north band, and the readout from the east channel down to its pins. The three channels lie at one height, so the matcher outputs run east to the packer along the channel band through the gaps. The hit bus, channel capture and pairing stay south of the macros, so no signal crosses a macro. Coarse counter copy g sits in quarter g of the south band and feeds the eight capture positions 8g to 8g + 7.
 
 The first register behind each hit pin (its input register in channel_capture, reached through the port buffer) is placed before global placement and fixed there. Taken in pin order from the west, each takes the free site nearest its pin in the second to ninth rows above the south edge, and the first row is left to the port buffers. The placer then draws the rest of each channel_capture between these registers and its pairing unit. The distance in the hit-input budget is measured from the centre of the pin to the centre of the register, along x plus y, and the floorplan check holds every register to it.
+
+The SRAM port registers are placed and fixed in the same way: every register that drives one SRAM input pin and nothing else (the L1 write stage and its like) and every register whose data input one SRAM output pin drives alone (the read-data registers) takes the free site nearest its pin in the eight rows of the channel nearest the macro's pin edge, within the macro's column. Left to the placer, write-stage registers stood south of their macro and read-data registers across a gap, and their nets broke the SRAM pins' slew and capacitance limits. In the frozen outline these are 248 registers, each at most 23.3 um from its pin.
+
+A repair at any later stage may resize a fixed register. It keeps its buffers, but each fixed cell that it resized gets its own master back in place, so that fixed cells never move: a resized hit register that was legalized ended 151.3 um from its pin at 0f6a7a5. Marking the fixed registers dont_touch instead stopped placement, since the resizer then inserts no buffer ahead of their inputs.
 
 Pins
 ~~~~
@@ -749,6 +753,11 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals are routed on Metal1 to TopMetal1, and clock nets on Metal2 to Metal5 (see Clock tree). Metal1 to Metal5 have tracks on the cells' grid of 0.48 by 0.42 um, and TopMetal1 at a pitch of 2.28 um from an offset of 1.46 um. TopMetal2 has no tracks, and nothing of the block is drawn on it, because it belongs to the chip grid.
+
+Antennas
+~~~~~~~~
+
+The SRAM abstract has no antenna values, so before global routing every SRAM input and every gate that an SRAM output drives gets an sg13g2_antennanp beside it. Global routing then repairs antennas in up to five iterations, and every later step that routes wires again (detailed routing, the clock ECO and the three routed repair rounds) follows with up to three rounds of diode insertion and detailed routing until check_antennas finds none. A diode that the repair places across the edge of a clock lane, for a gate beside the gap, is moved just outside the lane and legalized with every other cell locked, before the router connects it. Besides sign-off's antenna check, which runs the kit's deck, a project check runs a copy of that deck on the final GDS in which a diode protects a gate only where the metal being judged, or a lower one, joins them.
 
 Power grid
 ~~~~~~~~~~
@@ -796,9 +805,9 @@ A project script holds the placed design, and every later database, to the floor
    * - macros
      - Each column holds its two macros of the table above, aligned and fixed, the lower one MX and the upper one R0, with every signal pin on the edge that faces the channel. The outer columns are flush with the core edges.
    * - bands and gaps
-     - The channel is 130 to 170 um, the north band 50 to 70 um and each column gap at least 120 um.
+     - The channel is 280 to 320 um, the north band 50 to 70 um and each column gap at least 120 um.
    * - keep-outs
-     - No standard cell lies within the 10 um halo of a macro. Each gap is covered by a placement blockage or by the clock_lanes region, and holds no cell but fill and the members of the clock_lanes group.
+     - No standard cell lies within the 10 um halo of a macro. Each gap is covered by a placement blockage or by the clock_lanes region, and holds no cell but fill, the buffers of the clock_lanes group and the antenna diodes of that group on a lane buffer's input. The antenna repair rounds put a diode beside the gate that it protects, so a lane buffer's diode stands in its lane and joins the lane group.
    * - pins
      - Every pin is on Metal2 and on the north or south edge, in the order of flow/pin_order.txt, and the south order is the strip order followed by the readout. clk_core and clk_bx lie within 5% of the die width of the middle of the north edge, and clk_ro at least 20% of the width east of it.
    * - hit input registers

@@ -30,4 +30,17 @@ release_1_0,0f6a7a5,4,global route,-0.003,-0.003,0.032,0,,,trunk on the default 
 release_1_0,0f6a7a5,4,clock ECO,,,,,,,4 SRAM branches shortened by one buffer
 release_1_0,0f6a7a5,4,routed repair (first round),-0.436,-3.09,0.045,0,0,,-1.294 ns before
 release_1_0,0f6a7a5,4,routed repair (second round),-0.262,-0.354,0.035,0,0,,0 antenna violations
-release_1_0,0f6a7a5,4,sign-off,-0.262,,0.035,0,0,955082,SIGNOFF OPEN (slack, clocks, electrical); clk_core insertion 2.139 ns and skew 0.340 ns at slow; schedule met; floorplan check fails (9 diodes in the lanes, 1 register at 151.3 um)
+release_1_0,0f6a7a5,4,sign-off,-0.262,,0.035,0,0,955082,"SIGNOFF OPEN (slack, clocks, electrical); clk_core insertion 2.139 ns and skew 0.340 ns at slow; schedule met; floorplan check fails (9 diodes in the lanes, 1 register at 151.3 um)"
+channel_300,053abd9,4,placement,-0.838,,,,,,uncommitted trial on 053abd9: channel 300 um only; matchers 97 to 100% in their channel
+channel_300,053abd9,4,global route,0.000,0.000,0.025,0,,,-0.364 ns before its repair; SRAM pin misses on the own estimate (A_DIN[11] 0.624 ns; B_DOUT[29] 72 fF)
+channel_250,053abd9,4,global route,0.000,0.000,0.020,0,,,uncommitted trial on 053abd9: -0.723 ns before its repair
+channel_fence,053abd9,4,placement,,,,,,,uncommitted trial on 053abd9: exclusive fences for the matchers: global placement diverged (GPL-0305)
+build_51f9159,51f9159,4,placement,-0.269,-2.033,,,,,248 SRAM port registers fixed
+build_51f9159,51f9159,4,global route,0.000,0.000,0.050,0,,,-0.492 ns before its repair
+build_51f9159,51f9159,4,detailed route,,,,0,0,,0 antenna violations
+build_51f9159,51f9159,4,routed repair (first round),-0.773,-8.787,0.035,0,0,,-0.759 ns before; 2696 nets rerouted
+build_51f9159,51f9159,4,routed repair (second round),-0.059,-0.083,0.051,0,0,,675 nets rerouted
+build_51f9159,51f9159,4,sign-off,-0.058,,0.051,0,0,954527,SIGNOFF FAIL (clocks and electrical met under unused pending rows; slack open -0.058 ns on 2 endpoints); floorplan check fails (4 diodes across lane edges); other project checks pass
+build_d90418c,d90418c,4,routed repair (first round),-0.958,-11.470,0.028,0,0,,-0.759 ns before; 2698 nets rerouted
+build_d90418c,d90418c,4,routed repair (second round),0.000,0.000,0.051,0,0,,651 nets rerouted
+build_d90418c,d90418c,4,routed repair (third round),,,,,,,stopped: signal 11 in sta::max_fanout_violation_count
