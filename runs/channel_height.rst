@@ -248,6 +248,90 @@ The third round stopped at its first test, since setup and hold were met and the
 
 The same call had crashed an own script on the global-route database of a trial earlier in this work. fddf95a counts fanout on the database instead (inputs and output ports of each net, antenna diodes excluded as in sign-off): 0 misses on the 8_eco2 database of this build, 779 on its unbuffered 3_scan database. The change is to flow/eco.tcl, an input of every repair round and of the clock ECO, so all of them run again.
 
+Build of d90418c continued on fddf95a
+-------------------------------------
+
+fddf95a changes only flow/eco.tcl, so its build continued in the folder of the d90418c build: ``make signoff`` on a checkout of fddf95a kept every stage up to detailed routing (their inputs' content unchanged) and ran the clock ECO, the three repair rounds, finishing, the sign-off command and the project checks again. This is two invocations in one build folder, the first from a clean clone with an empty folder, not one ``make signoff`` from a clean checkout. A clean build of fddf95a was started beside it and had not finished when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - After
+     - Hold after
+     - Nets rerouted
+   * - first
+     - -0.759 ns (TNS -32.79)
+     - -0.958 ns (TNS -11.47)
+     - +0.028 ns
+     - 2,698
+   * - second
+     - -0.958 ns
+     - 0.000 ns
+     - +0.051 ns
+     - 651
+   * - third
+     - 0.000 ns
+     - 0.000 ns
+     - +0.050 ns
+     - 164, 0 antenna violations
+
+The first two rounds repeated those of the d90418c build to the picosecond. The third round found 195 nets over the flow's own 0.8 ns slew limit (Liberty allows 2.5 ns) and repaired them.
+
+Sign-off of that build (``signoff run signoff/quagga_tdc.toml --record``, 36 minutes, drc 2,051 s of it)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  placement    3 of 3 items passed, 13 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 45 s
+   PASS  crossings    13 of 13 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  bench        18 of 18 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  macros       7 of 7 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 152 s
+   PASS  electrical   19 of 19 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 153 s
+   PASS  corners      12 of 12 items passed, 154 s
+   PASS  slack        39 of 39 items passed, 154 s
+   PASS  routing      6 of 6 items passed, 243 s
+   PASS  rtl          6 of 6 items passed, 332 s
+   PASS  exceptions   3 of 3 items passed, 336 s
+   PASS  clocks       28 of 28 items passed, 337 s
+   PASS  constrained  19 of 19 items passed, 337 s
+   PASS  sdc          23 of 23 items passed, 337 s
+   PASS  power        6 of 6 items passed, 360 s
+   PASS  gatesim      24 of 24 items passed, 367 s
+   PASS  mutants      2 of 2 items passed, 421 s
+   PASS  lvs          10 of 10 items passed, 467 s
+   PASS  ir           2 of 2 items passed, 491 s
+   PASS  drc          3 of 3 items passed, 2051 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS quagga_tdc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project checks, run by hand on the final database of this build while the sign-off command ran (``make signoff`` runs them again after the command)::
+
+   FLOORPLAN CHECK PASSED
+   func  slow  clk_core   8245      2.234      2.034    0.330
+   CLOCK TREE CHECK PASSED
+   SKEW SCHEDULE CHECK PASSED
+   hold buffers 573, 9356.9 um2 of 954820.7 um2 standard-cell area: 0.98% (limit under 8.0%)
+   HOLD BUFFER CHECK PASSED
+   XCHECK PASS: ro_valid, apb_pready, apb_pslverr and scan_out known in 400 samples after reset
+   SCAN SHIFT PASS: 8 chains in 414.9 us of shifting
+   antenna_strict: 2709549 GatPoly polygons read, 31 rule categories
+   antenna_strict: no violation
+
+The SRAM clock pins lie at -0.882 to -1.022 ns from the clock mean at slow (plan -0.95) and -0.391 to -0.456 ns at fast (plan -0.50), the matcher registers at -0.009 to +0.074 ns at slow. The hand-off views of this build had not been written when this record was made.
+
 Stricter antenna deck
 ---------------------
 

@@ -44,3 +44,5 @@ build_51f9159,51f9159,4,sign-off,-0.058,,0.051,0,0,954527,SIGNOFF FAIL (clocks a
 build_d90418c,d90418c,4,routed repair (first round),-0.958,-11.470,0.028,0,0,,-0.759 ns before; 2698 nets rerouted
 build_d90418c,d90418c,4,routed repair (second round),0.000,0.000,0.051,0,0,,651 nets rerouted
 build_d90418c,d90418c,4,routed repair (third round),,,,,,,stopped: signal 11 in sta::max_fanout_violation_count
+build_d90418c_fddf95a,fddf95a,4,routed repair (third round),0.000,0.000,0.050,0,0,,164 nets rerouted; build of d90418c continued on fddf95a in the same folder
+build_d90418c_fddf95a,fddf95a,4,sign-off,0.050,,0.050,0,0,954821,SIGNOFF PASS (29 passed); all project checks pass except the hand-off (not yet written when recorded); two invocations in one build folder

@@ -4,44 +4,44 @@ Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber fron
 
 ![Final layout](runs/images/final_51f9159.png)
 
-The picture is the final layout of the build of 51f9159, the last whole sign-off run: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_51f9159.png shows the routed clk_core tree of the same database over the floorplan. runs/images/final.png and clock_tree_final.png are those of release 1.0.
+The picture is the final layout of the build of 51f9159: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_51f9159.png shows the routed clk_core tree of the same database over the floorplan. runs/images/final.png and clock_tree_final.png are those of release 1.0.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` is that of the build of 51f9159 (a clean clone, an empty build folder, `make signoff`; runs/channel_height.rst). It ended SIGNOFF FAIL: 26 checks pass, setup stays open at -0.058 ns at slow on 2 endpoints (matcher 0 to the derandomizer's write port), and the clocks and electrical checks failed only because their pending rows no longer had anything to cover (every clock pin and SRAM pin met its limit). Of the project's checks on that build, the floorplan check failed on four antenna diodes placed across the edge of a clock lane; the reset check, scan shift, clock, schedule and hold-buffer measurements, the stricter antenna check and the hand-off check passed.
+The design is **not signed off** by the letter of the closure plan, which asks for SIGNOFF PASS from one `make signoff` of a clean checkout. The last whole `signoff run` is that of the build of d90418c continued on fddf95a (runs/channel_height.rst): `make signoff` on a clean clone of d90418c, with an empty build folder, ran every stage and stopped in the third routed repair round (signal 11 in an OpenSTA call). fddf95a replaced that call, and `make signoff` on fddf95a in the same folder kept every stage up to detailed routing and ran the clock ECO, the three repair rounds, finishing, the sign-off command and the project checks again. That sign-off run ended **SIGNOFF PASS** (29 checks pass, 5 not applicable), and `signoff/pending` is empty. A clean build of fddf95a from an empty folder was started and had not finished when this README was written, so the single-invocation run that the plan asks for is still to be seen.
 
-Since then d90418c runs the routed repair in three rounds, moves such diodes out of the lanes and empties the pending list, and fddf95a counts fanout in the repair stage without the OpenSTA call that stopped the third round of the d90418c build (signal 11). The d90418c build met setup (0.000 ns) and hold (+0.051 ns) after its second round on the flow's own extraction, before that stop. No whole sign-off run of fddf95a has completed, so `signoff/pending` is empty and no figure in the table below comes from it.
+Of the project's checks on that build, the floorplan check, the reset check, scan shift, the clock, schedule and hold-buffer measurements and the stricter antenna check pass (run by hand on its final database while the sign-off command ran; `make signoff` runs them again after it). The hand-off views of this build were not yet written when this README was written; the hand-off row below is from the build of 51f9159, whose views passed.
 
-Release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), delivered with its hand-off views and not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits).
+The build before it, of 51f9159, ended SIGNOFF FAIL: setup -0.058 ns at slow on 2 endpoints, and two pending rows left with nothing to cover; its floorplan check failed on four antenna diodes across the edge of a clock lane. Release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), delivered with its hand-off views and not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 51f9159 |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 51f9159 |
-| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, 51f9159 |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 51f9159 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 51f9159; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size, 51f9159 |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 51f9159 |
-| Final utilization | | 64.4% (954,527 um2 of cells) | sign-off placement, 51f9159 |
-| Setup, slow, func and shift | met | -0.058 ns func (2 endpoints), +16.715 ns shift | sign-off slack, 51f9159 |
-| Setup, typical and fast | met | +2.739 and +3.171 ns func | sign-off slack, 51f9159 |
-| Hold, slow, typical and fast, both modes | met | +0.167, +0.117, +0.051 ns | sign-off slack, 51f9159 |
-| Recovery and removal | met | +2.420 ns, +0.300 ns at worst | sign-off slack, 51f9159 |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.273, pclk 1.139 ns at slow | make measure, 51f9159 |
-| Skew within each domain | at most 0.6 ns | clk_core 0.343, clk_bx 0.005, clk_ro 0.038, pclk 0.083 ns at slow | make measure, 51f9159 |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.883 to -1.023 ns at slow against -0.95) | make measure, 51f9159 |
-| Clock pin slew | at most 150 ps | 125.8 ps at typical | sign-off clocks, 51f9159 |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.545 ns, 50.0 fF at worst | sign-off electrical, 51f9159 |
-| Hold buffers | under 8% of standard-cell area | 0.97% (569 buffers) | make measure, 51f9159 |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 51f9159 |
-| Floorplan rules | all | 4 antenna diodes across the edge of a clock lane | make check-floorplan, 51f9159 |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 51f9159 |
-| Control outputs known after reset | all | all | make xcheck, 51f9159 |
-| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.049% VDD | sign-off ir, 51f9159 |
-| Power, workload at typical | | 37.31 mW | sign-off power, 51f9159 |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 51f9159 |
-| Antenna | none | none; none with the stricter deck either | sign-off antenna and make antenna-strict, 51f9159 |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, d90418c + fddf95a |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, d90418c + fddf95a |
+| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, d90418c + fddf95a |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, d90418c + fddf95a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, d90418c + fddf95a; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size, d90418c + fddf95a |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, d90418c + fddf95a |
+| Final utilization | | 64.4% (954,821 um2 of cells) | sign-off placement, d90418c + fddf95a |
+| Setup, slow, func and shift | met | +0.050 ns func, +16.686 ns shift | sign-off slack, d90418c + fddf95a |
+| Setup, typical and fast | met | +2.811 and +3.210 ns func | sign-off slack, d90418c + fddf95a |
+| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, d90418c + fddf95a |
+| Recovery and removal | met | +2.410 ns, +0.300 ns at worst | sign-off slack, d90418c + fddf95a |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, d90418c + fddf95a |
+| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, d90418c + fddf95a |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, d90418c + fddf95a |
+| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, d90418c + fddf95a |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, d90418c + fddf95a |
+| Hold buffers | under 8% of standard-cell area | 0.98% (573 buffers) | make measure, d90418c + fddf95a |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, d90418c + fddf95a |
+| Floorplan rules | all | all | make check-floorplan, d90418c + fddf95a |
+| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, d90418c + fddf95a |
+| Control outputs known after reset | all | all | make xcheck, d90418c + fddf95a |
+| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, d90418c + fddf95a |
+| Power, workload at typical | | 37.31 mW | sign-off power, d90418c + fddf95a |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, d90418c + fddf95a |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, d90418c + fddf95a |
 | Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps | make handoff-check, 51f9159 |
 
 ## Tools
