@@ -9,6 +9,51 @@ set block [ord::get_db_block]
 check_constrained
 check_supplies [check_macros]
 
+# fix_beside_pins: each register of ports (a list of {pin_x pin_y inst}), taken from west to east, is fixed on the
+# legal site nearest its pin in rows, between x_min and x_max, packed east of the registers fixed before it in the
+# same row; a register that finds no site stops the stage with error FLW <code>. Returns the largest distance.
+proc fix_beside_pins {ports rows x_min x_max code} {
+  set free [dict create]
+  foreach row $rows {
+    set row_box [$row getBBox]
+    dict set free [$row_box yMin] [expr {max([$row_box xMin], $x_min)}]
+  }
+  set worst 0
+  foreach port [lsort -integer -index 0 $ports] {
+    lassign $port pin_x pin_y inst
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set y [$row_box yMin]
+      set limit [expr {min([$row_box xMax], $x_max) - $width}]
+      set limit [expr {[$row_box xMin] + ($limit - [$row_box xMin]) / $site * $site}]
+      set x [expr {max($pin_x - $width / 2, [dict get $free $y])}]
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site - 1) / $site * $site}]
+      if {$x > $limit && [dict get $free $y] <= $limit} {
+        set x $limit
+      }
+      if {$x > $limit} continue
+      set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $row $x $y]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW $code "no site near its pin for [$inst getName]"
+    }
+    lassign $best distance row x y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set free $y [expr {$x + $width}]
+    set worst [expr {max($worst, $distance)}]
+  }
+  return $worst
+}
+
 # hit input registers
 # the first register behind each hit pin is fixed on a legal site beside the pin before global placement, so that
 # the rest of its capture unit is drawn south to it; the row along the edge is left free for the port buffers
@@ -43,37 +88,8 @@ set rows [lsort -integer -index 1 [lmap row [$block getRows] {
   if {[$box xMin] != [$core xMin] || [$box xMax] != [$core xMax]} continue
   list $row [$box yMin]
 }]]
-set rows [lrange $rows 1 8]
-set site [[[lindex $rows 0 0] getSite] getWidth]
-foreach entry $rows {
-  dict set free [lindex $entry 1] [$core xMin]
-}
-set worst 0
-foreach port [lsort -integer -index 0 $ports] {
-  lassign $port pin_x pin_y inst
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set best {}
-  foreach entry $rows {
-    lassign $entry row y
-    set x [expr {max($pin_x - $width / 2, [dict get $free $y])}]
-    set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
-    if {$x + $width > [$core xMax]} continue
-    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $row $x $y]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 51 "no site near its pin for [$inst getName]"
-  }
-  lassign $best distance row x y
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  dict set free $y [expr {$x + $width}]
-  set worst [expr {max($worst, $distance)}]
-}
+set rows [lmap entry [lrange $rows 1 8] {lindex $entry 0}]
+set worst [fix_beside_pins $ports $rows [$core xMin] [$core xMax] 51]
 utl::info FLW 52 [format "%d hit input registers fixed, at most %.1f um from their pins" [llength $ports] \
   [expr {$worst / double([$block getDbUnitsPerMicron])}]]
 
@@ -113,7 +129,6 @@ dict for {name ports} $sram_ports {
   set box [$macro getBBox]
   # the pin edge faces the channel: north for the mirrored lower macro, south for the upper one
   set lower [expr {[$macro getOrient] eq "MX"}]
-  set free [dict create]
   set pool {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -125,40 +140,9 @@ dict for {name ports} $sram_ports {
     if {$gap < 0 || $gap >= 8 * [$row_box dy]} continue
     if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
     lappend pool $row
-    dict set free [$row_box yMin] [expr {max([$row_box xMin], [$box xMin])}]
   }
-  foreach port [lsort -integer -index 0 $ports] {
-    lassign $port pin_x pin_y inst
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set best {}
-    foreach row $pool {
-      set row_box [$row getBBox]
-      set y [$row_box yMin]
-      set limit [expr {min([$row_box xMax], [$box xMax]) - $width}]
-      set limit [expr {[$row_box xMin] + ($limit - [$row_box xMin]) / $site * $site}]
-      set x [expr {max($pin_x - $width / 2, [dict get $free $y])}]
-      set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site - 1) / $site * $site}]
-      if {$x > $limit && [dict get $free $y] <= $limit} {
-        set x $limit
-      }
-      if {$x > $limit} continue
-      set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $row $x $y]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 115 "no site near its pin for [$inst getName]"
-    }
-    lassign $best distance row x y
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    dict set free $y [expr {$x + $width}]
-    set worst [expr {max($worst, $distance)}]
-    incr count
-  }
+  set worst [expr {max($worst, [fix_beside_pins $ports $pool [$box xMin] [$box xMax] 115])}]
+  incr count [llength $ports]
 }
 utl::info FLW 116 [format "%d SRAM port registers fixed, at most %.1f um from their pins" $count \
   [expr {$worst / double([$block getDbUnitsPerMicron])}]]
