@@ -156,3 +156,36 @@ handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK
 	grep -q "$(KIT_CORNER_typ).spef: sign-off's extraction is older than" $(HANDOFF_FAULT)/spef_stale.log
 	test ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_slow.spef -a ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_typ.spef
 	@echo "the comparison, the stream check and the parasitics copy failed on every planted fault, as they must"
+
+# clk_bx and clk_core crossing
+# the slack of the register paths between the two clocks, which the integration notes give as the skew that the
+# chip may leave between their pins: one session a corner, on sign-off's extraction of that corner
+CROSSING_REPORT := $(BUILD)/reports/measure_crossing.txt
+
+.PHONY: measure-crossing
+measure-crossing: $(BUILD)/9_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+		scripts/measure_crossing.tcl scripts/measure_setup.tcl constraints/func.sdc
+	@rm -f $(CROSSING_REPORT)
+	for corner in $(HANDOFF_CORNERS); do \
+		MEASURE_CORNER=$$corner MEASURE_DB=$(BUILD)/9_final.odb MEASURE_PARASITICS=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+			MEASURE_REPORT=$(CROSSING_REPORT) openroad -no_init -exit -threads $(THREADS) scripts/measure_crossing.tcl \
+			|| exit 1; \
+	done
+
+# the measurement must fail where the constraints leave no clk_bx to clk_core path: the fault case is the func
+# constraints with those paths made false, read on the placed database
+CROSSING_FAULT := $(abspath $(BUILD)/crossing_fault)
+
+.PHONY: measure-crossing-faults
+measure-crossing-faults: $(BUILD)/5_dplace.odb scripts/measure_crossing.tcl scripts/measure_setup.tcl constraints/func.sdc
+	rm -rf $(CROSSING_FAULT)
+	mkdir -p $(CROSSING_FAULT)/constraints
+	ln -s $(CURDIR)/scripts $(CROSSING_FAULT)/scripts
+	{ cat constraints/func.sdc; echo 'set_false_path -from [get_clocks clk_bx] -to [get_clocks clk_core]'; } \
+		> $(CROSSING_FAULT)/constraints/func.sdc
+	! ( cd $(CROSSING_FAULT) && MEASURE_CORNER=slow MEASURE_DB=$(abspath $(BUILD)/5_dplace.odb) \
+		MEASURE_PARASITICS=placement openroad -no_init -exit -threads $(THREADS) scripts/measure_crossing.tcl ) \
+		> $(CROSSING_FAULT)/measure.log 2>&1
+	grep -q "miss: slow: no min path from clk_bx to clk_core registers" $(CROSSING_FAULT)/measure.log
+	grep -q "miss: slow: no max path from clk_bx to clk_core registers" $(CROSSING_FAULT)/measure.log
+	@echo "measure-crossing-faults: the measurement failed on the constraints without clk_bx to clk_core paths"
