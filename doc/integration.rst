@@ -3,7 +3,7 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-Release 1.0 is not signed off. Its open misses are listed with their figures in signoff/pending and in the README. Every figure below names the commit whose run produced it, and the release build is that of 0f6a7a5.
+Release 1.1 is signed off: ``make signoff`` on a clean checkout of 6bdd386, with an empty build folder, ended SIGNOFF PASS, and every project check and the hand-off check passed on its database (run record Release 1.1 build and sign-off). Every figure below is from that release build unless it names another. Release 1.0, the layout of 0f6a7a5, was not signed off and is replaced.
 
 Outline and placement
 ---------------------
@@ -58,7 +58,7 @@ Insertion delay
 
 The port budgets of the block count from the mean arrival of each clock at the block's registers. A chip clock tree that treats a block clock pin as one sink must therefore deliver the edge to that pin early by the mean register arrival below, so that the block's registers see the edge together with the chip's own. The latest arrival is the insertion delay that the specification limits to 2.7 ns. The trees are the same in both modes, and so are these figures.
 
-.. list-table:: Clock arrival inside the block, from the pin, in ns (release build of 0f6a7a5, final database, nominal extraction, scripts/measure_clocks.tcl)
+.. list-table:: Clock arrival inside the block, from the pin, in ns (release build of 6bdd386, final database, nominal extraction, scripts/measure_clocks.tcl)
    :header-rows: 1
 
    * - Clock
@@ -71,36 +71,36 @@ The port budgets of the block count from the mean arrival of each clock at the b
      - Latest, fast
    * - clk_core
      - 8,245
-     - 1.965
-     - 1.287
-     - 0.901
-     - 2.139
-     - 1.383
-     - 0.968
+     - 2.034
+     - 1.326
+     - 0.925
+     - 2.234
+     - 1.452
+     - 1.017
    * - clk_bx
      - 17
-     - 2.059
-     - 1.302
-     - 0.902
-     - 2.060
-     - 1.303
-     - 0.903
+     - 2.154
+     - 1.363
+     - 0.946
+     - 2.157
+     - 1.365
+     - 0.948
    * - clk_ro
      - 87
-     - 1.259
-     - 0.802
-     - 0.552
-     - 1.264
-     - 0.807
-     - 0.557
+     - 1.247
+     - 0.791
+     - 0.542
+     - 1.274
+     - 0.810
+     - 0.556
    * - pclk
      - 240
-     - 1.061
-     - 0.688
-     - 0.475
-     - 1.108
-     - 0.716
-     - 0.496
+     - 1.102
+     - 0.715
+     - 0.494
+     - 1.139
+     - 0.740
+     - 0.523
 
 The sinks include the SRAM clock pins, which the skew schedule places early on purpose (see Hand-off views). ``make measure`` writes these figures for the final database into reports/measure_clocks.txt of the build.
 
@@ -111,23 +111,23 @@ clk_bx and clk_core must reach the block's pins edge-aligned, every rising edge 
 
 A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack.
 
-.. list-table:: Slack of the clk_bx to clk_core paths, in ns (release build of 0f6a7a5, final database, nominal extraction, func constraints)
+.. list-table:: Slack of the clk_bx to clk_core register paths, in ns (release build of 6bdd386, final database, sign-off's extraction at each corner, func constraints, one corner a session, ``make measure-crossing``)
    :header-rows: 1
 
    * - Corner
      - Hold slack, the most by which clk_core may lag
      - Setup slack, the most by which clk_bx may lag
    * - slow
-     - 0.458
-     - 1.459
+     - 0.279
+     - 2.720
    * - typical
-     - 0.249
-     - 3.939
+     - 0.140
+     - 4.814
    * - fast
-     - 0.143
-     - 5.375
+     - 0.077
+     - 5.989
 
-The fast corner binds. On this design clk_core may reach its pin at most 0.143 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The hold slack already includes the block's hold uncertainty of 50 ps.
+The fast corner binds. On this design clk_core may reach its pin at most 0.077 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The binding path at every corner runs from u_trigger.message_toggle (clk_bx) to u_trigger.toggle_seen (clk_core) for hold and to u_trigger.event_count[15] for setup. The hold slack already includes the block's hold uncertainty of 50 ps. There is no register path from clk_core into clk_bx. ``make measure-crossing`` writes these figures into reports/measure_crossing.txt of the build; the release 1.0 build had 0.143 ns at fast, read with all three corners in one session and the nominal extraction.
 
 Ports and budgets
 -----------------
@@ -264,27 +264,27 @@ The chip grid feeds the block through horizontal TopMetal2 straps, VDD and VSS a
 
 Static IR drop is counted from the feed points to the cells, at the activity of the sustained workload run. The drops of the block and of the chip grid down to the feed points add, so the two levels share the requirement's static budget of 2.5% per rail (30 mV at 1.2 V).
 
-.. list-table:: Supply figures (sign-off run of the release build of 0f6a7a5, typical corner)
+.. list-table:: Supply figures (sign-off run of the release build of 6bdd386, typical corner)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - static IR drop in the block at the workload's activity
-     - 0.058% (0.69 mV)
-     - 0.047% (0.56 mV)
+     - 0.051% (0.62 mV)
+     - 0.045% (0.54 mV)
    * - share of the 2.5% budget used by the block
-     - 2.3%
-     - 1.9%
+     - 2.1%
+     - 1.8%
    * - left to the chip grid down to the feed points
-     - 2.442%
-     - 2.453%
+     - 2.449%
+     - 2.455%
    * - workload power
-     - 37.95 mW
-     - 37.95 mW
+     - 37.31 mW
+     - 37.31 mW
    * - mean current at 1.2 V
-     - 31.6 mA
-     - 31.6 mA
+     - 31.1 mA
+     - 31.1 mA
 
 The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
 
@@ -293,7 +293,7 @@ Scan and test
 
 Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
 
-.. list-table:: Chains (release build of 0f6a7a5)
+.. list-table:: Chains (release build of 6bdd386)
    :header-rows: 1
 
    * - Chain
@@ -351,7 +351,7 @@ Hand-off views
    * - File
      - Contents
    * - quagga_tdc.gds
-     - the routed block with the SRAM layouts merged, as sign-off checks it
+     - the routed block with the SRAM layouts merged, as sign-off checks it, with filler cells and no density fill; sign-off's DRC did not check density, so the chip's fill and density run must cover the block's area
    * - quagga_tdc.lef
      - abstract: outline, 511 signal pins on Metal2, VDD and VSS on the TopMetal1 straps, obstructions on Metal1 to TopMetal1
    * - quagga_tdc_func_slow.lib, quagga_tdc_func_typ.lib, quagga_tdc_func_fast.lib, quagga_tdc_shift_slow.lib, quagga_tdc_shift_typ.lib, quagga_tdc_shift_fast.lib

@@ -251,7 +251,7 @@ The same call had crashed an own script on the global-route database of a trial 
 Build of d90418c continued on fddf95a
 -------------------------------------
 
-fddf95a changes only flow/eco.tcl, so its build continued in the folder of the d90418c build: ``make signoff`` on a checkout of fddf95a kept every stage up to detailed routing (their inputs' content unchanged) and ran the clock ECO, the three repair rounds, finishing, the sign-off command and the project checks again. This is two invocations in one build folder, the first from a clean clone with an empty folder, not one ``make signoff`` from a clean checkout. A clean build of fddf95a was started beside it and had not finished when this record was written.
+fddf95a changes only flow/eco.tcl, so its build continued in the folder of the d90418c build: ``make signoff`` on a checkout of fddf95a kept every stage up to detailed routing (their inputs' content unchanged) and ran the clock ECO, the three repair rounds, finishing, the sign-off command and the project checks again. This is two invocations in one build folder, the first from a clean clone with an empty folder, not one ``make signoff`` from a clean checkout. A clean build of fddf95a was started beside it; it was ended in the third repair round's detailed routing, with every other run of that session, when the session stopped, and was not resumed. The release 1.1 build of 6bdd386 (run record Release 1.1 build and sign-off) took its place and gave the same layout to the byte.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ The project checks, run by hand on the final database of this build while the si
    antenna_strict: 2709549 GatPoly polygons read, 31 rule categories
    antenna_strict: no violation
 
-The SRAM clock pins lie at -0.882 to -1.022 ns from the clock mean at slow (plan -0.95) and -0.391 to -0.456 ns at fast (plan -0.50), the matcher registers at -0.009 to +0.074 ns at slow. The hand-off views of this build had not been written when this record was made.
+The SRAM clock pins lie at -0.882 to -1.022 ns from the clock mean at slow (plan -0.95) and -0.391 to -0.456 ns at fast (plan -0.50), the matcher registers at -0.009 to +0.074 ns at slow. The hand-off of this build was ended with the session; ``make handoff handoff-check``, run again on its final database in the next session, passed (3,000 port checks within 50 ps).
 
 Stricter antenna deck
 ---------------------

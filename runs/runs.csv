@@ -45,4 +45,12 @@ build_d90418c,d90418c,4,routed repair (first round),-0.958,-11.470,0.028,0,0,,-0
 build_d90418c,d90418c,4,routed repair (second round),0.000,0.000,0.051,0,0,,651 nets rerouted
 build_d90418c,d90418c,4,routed repair (third round),,,,,,,stopped: signal 11 in sta::max_fanout_violation_count
 build_d90418c_fddf95a,fddf95a,4,routed repair (third round),0.000,0.000,0.050,0,0,,164 nets rerouted; build of d90418c continued on fddf95a in the same folder
-build_d90418c_fddf95a,fddf95a,4,sign-off,0.050,,0.050,0,0,954821,SIGNOFF PASS (29 passed); all project checks pass except the hand-off (not yet written when recorded); two invocations in one build folder
+build_d90418c_fddf95a,fddf95a,4,sign-off,0.050,,0.050,0,0,954821,SIGNOFF PASS (29 passed); all project checks pass; the hand-off was ended with the session and passed when run again on the same database (3000 port checks within 50 ps); two invocations in one build folder
+build_fddf95a,fddf95a,4,routed repair (third round),,,,,,,clean clone; ended in detailed routing when the session stopped; not resumed
+release_1_1,6bdd386,4,placement,,,,,,,one make signoff from a clean clone; 5_dplace.def identical to the build of d90418c
+release_1_1,6bdd386,4,global route,0.000,0.000,0.050,0,,,-0.492 ns before its repair
+release_1_1,6bdd386,4,detailed route,,,,0,0,,0 antenna violations
+release_1_1,6bdd386,4,routed repair (first round),-0.958,-11.470,0.028,0,0,,-0.759 ns before; 2698 nets rerouted
+release_1_1,6bdd386,4,routed repair (second round),0.000,0.000,0.051,0,0,,651 nets rerouted
+release_1_1,6bdd386,4,routed repair (third round),0.000,0.000,0.050,0,0,,164 nets rerouted; 9_final.def identical to the build of d90418c continued on fddf95a
+release_1_1,6bdd386,4,sign-off,0.050,,0.050,0,0,954821,SIGNOFF PASS (29 passed) from one make signoff on a clean checkout; every project check and the hand-off check pass

@@ -2,47 +2,47 @@
 
 Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber front-end chip. It timestamps the leading and trailing strobes of 32 drift tubes in 260 ps bins, pairs them into hit words, keeps each group of eight channels in its own L1 buffer (a two-port 512x32 SRAM), selects the hits in a window around each level-1 accept or passes every hit in triggerless mode, frames them and sends the frames to the serializer as 16-bit halves through a derandomizer of two more SRAMs. It is built flat in IHP SG13G2 at 120.24 MHz (clk_core), with clk_bx at 40.08 MHz, clk_ro at 80.16 MHz and pclk at 20 MHz, in two modes (`func` and `shift`).
 
-![Final layout](runs/images/final_51f9159.png)
+![Final layout](runs/images/final_6bdd386.png)
 
-The picture is the final layout of the build of 51f9159: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_51f9159.png shows the routed clk_core tree of the same database over the floorplan. runs/images/final.png and clock_tree_final.png are those of release 1.0.
+The picture is the final layout of the release 1.1 build (6bdd386): three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of the same database over the floorplan. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
 
 ## Status
 
-The design is **not signed off** by the letter of the closure plan, which asks for SIGNOFF PASS from one `make signoff` of a clean checkout. The last whole `signoff run` is that of the build of d90418c continued on fddf95a (runs/channel_height.rst): `make signoff` on a clean clone of d90418c, with an empty build folder, ran every stage and stopped in the third routed repair round (signal 11 in an OpenSTA call). fddf95a replaced that call, and `make signoff` on fddf95a in the same folder kept every stage up to detailed routing and ran the clock ECO, the three repair rounds, finishing, the sign-off command and the project checks again. That sign-off run ended **SIGNOFF PASS** (29 checks pass, 5 not applicable), and `signoff/pending` is empty. A clean build of fddf95a from an empty folder was started and had not finished when this README was written, so the single-invocation run that the plan asks for is still to be seen.
+The design is **signed off**. One `make signoff` on a clean clone of 6bdd386, with an empty build folder, built every stage, ran the whole sign-off command and ended **SIGNOFF PASS** (29 checks pass, 5 not applicable); every project check and the hand-off check then passed on its final database (runs/release_1_1.rst). `signoff/pending` is empty. This is release 1.1, tagged `v1.1`. The commits after 6bdd386 add the crossing measurement (new targets `make measure-crossing` and `measure-crossing-faults` in flow/handoff.mk, with scripts/measure_crossing.tcl, which `make signoff` does not run) and the records and documents; they change no stage, no project check and no input of the sign-off command.
 
-Of the project's checks on that build, the floorplan check, the reset check, scan shift, the clock, schedule and hold-buffer measurements and the stricter antenna check pass (run by hand on its final database while the sign-off command ran; `make signoff` runs them again after it). The hand-off views of this build were not yet written when this README was written; the hand-off row below is from the build of 51f9159, whose views passed.
+The builds before it are recorded in runs/: the build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, with the same layout to the byte; the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst); release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits), and is replaced by release 1.1.
 
-The build before it, of 51f9159, ended SIGNOFF FAIL: setup -0.058 ns at slow on 2 endpoints, and two pending rows left with nothing to cover; its floorplan check failed on four antenna diodes across the edge of a clock lane. Release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), delivered with its hand-off views and not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits).
+Every figure in the table is from the release 1.1 build, that is the `make signoff` run of 6bdd386, apart from the trial synthesis row.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, d90418c + fddf95a |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, d90418c + fddf95a |
-| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, d90418c + fddf95a |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, d90418c + fddf95a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, d90418c + fddf95a; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size, d90418c + fddf95a |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, d90418c + fddf95a |
-| Final utilization | | 64.4% (954,821 um2 of cells) | sign-off placement, d90418c + fddf95a |
-| Setup, slow, func and shift | met | +0.050 ns func, +16.686 ns shift | sign-off slack, d90418c + fddf95a |
-| Setup, typical and fast | met | +2.811 and +3.210 ns func | sign-off slack, d90418c + fddf95a |
-| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, d90418c + fddf95a |
-| Recovery and removal | met | +2.410 ns, +0.300 ns at worst | sign-off slack, d90418c + fddf95a |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, d90418c + fddf95a |
-| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, d90418c + fddf95a |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, d90418c + fddf95a |
-| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, d90418c + fddf95a |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, d90418c + fddf95a |
-| Hold buffers | under 8% of standard-cell area | 0.98% (573 buffers) | make measure, d90418c + fddf95a |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, d90418c + fddf95a |
-| Floorplan rules | all | all | make check-floorplan, d90418c + fddf95a |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, d90418c + fddf95a |
-| Control outputs known after reset | all | all | make xcheck, d90418c + fddf95a |
-| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, d90418c + fddf95a |
-| Power, workload at typical | | 37.31 mW | sign-off power, d90418c + fddf95a |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, d90418c + fddf95a |
-| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, d90418c + fddf95a |
-| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps | make handoff-check, 51f9159 |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 6bdd386 |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 6bdd386 |
+| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, 6bdd386 |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 6bdd386 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 6bdd386; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size, 6bdd386 |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 6bdd386 |
+| Final utilization | | 64.4% (954,821 um2 of cells) | sign-off placement, 6bdd386 |
+| Setup, slow, func and shift | met | +0.050 ns func, +16.686 ns shift | sign-off slack, 6bdd386 |
+| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 6bdd386 |
+| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 6bdd386 |
+| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 6bdd386 |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 6bdd386 |
+| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 6bdd386 |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 6bdd386 |
+| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 6bdd386 |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 6bdd386 |
+| Hold buffers | under 8% of standard-cell area | 0.98% (573 buffers) | make measure, 6bdd386 |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 6bdd386 |
+| Floorplan rules | all | all | make check-floorplan, 6bdd386 |
+| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 6bdd386 |
+| Control outputs known after reset | all | all | make xcheck, 6bdd386 |
+| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 6bdd386 |
+| Power, workload at typical | | 37.31 mW | sign-off power, 6bdd386 |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 6bdd386 |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 6bdd386 |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 6bdd386 |
 
 ## Tools
 
@@ -75,7 +75,7 @@ This rebuilds every stage whose inputs changed, to `build/quagga_tdc/9_final.odb
 | antenna ratios of the final GDS with a diode counted only where the metal judged, or a lower one, joins it to the gate (a run-time copy of the kit's deck; sign-off runs the kit's own) | no violation | `make antenna-strict` (scripts/antenna_strict.py) |
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
 
-Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
+Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
 
 ## Layout of the repository
 
@@ -92,4 +92,4 @@ Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `ma
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
 
-The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, then three rounds of repair with extracted parasitics), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database.
+The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, then three rounds of repair with extracted parasitics), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt: the skew that the integration notes allow between the two clock pins.
