@@ -5,6 +5,8 @@ The release build was made by one ``make signoff`` on a clean clone of 6bdd386 w
 
 6bdd386 differs from fddf95a, whose build ended SIGNOFF PASS over two invocations in one folder (run record Channel height and SRAM port registers), only in flow/global_place.tcl, where the hit and SRAM port register searches became one procedure. On the 3_scan database of the d90418c build the old and the new stage code fixed the same 632 registers at the same locations and orientations, compared instance by instance, before the build was started. The build then repeated that one to the byte: its 5_dplace.def and 9_final.def have the same checksums (md5 8d5ae57d… and b9c54008…), and the timing reports of every repair round and the sign-off figures in runs/signoff.csv are identical. Its GDS differs in bytes only, from the time stamps that streaming writes.
 
+The commit that records this run (9729736) adds only the crossing measurement's targets and script and the records. ``make finish`` on a checkout of it in the same build folder rebuilt nothing: every stage's inputs had the content that this build had used, and 9_final.odb kept its time of 05:29.
+
 Stages
 ------
 
