@@ -13,6 +13,13 @@ BUILD := build/$(DESIGN)_depth$(EDGE_FIFO_DEPTH)
 endif
 
 export BUILD_DIR := $(BUILD)
+
+# release 1.2 is the crossing ECO on release 1.1's final database, in a folder of its own. The project checks and
+# the hand-off read the final database of $(FINAL), and the hand-off copies the parasitics of that configuration's
+# sign-off run; FINAL=$(BUILD) SIGNOFF_NAME=$(DESIGN) points them at release 1.1
+ECO_BUILD := build/$(DESIGN)_eco
+FINAL ?= $(ECO_BUILD)
+SIGNOFF_NAME ?= $(DESIGN)_eco
 export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SOURCES = $(BUILD)/stamps/design_files \
@@ -149,6 +156,7 @@ ci-place: $(BUILD)/5_dplace.odb
 -include flow/backend.mk
 -include flow/images.mk
 -include flow/handoff.mk
+-include eco/crossing.mk
 
 # project checks that the sign-off command does not make
 .PHONY: model-check xcheck xcheck-faults
@@ -188,13 +196,18 @@ assertion-check-faults:
 
 # sign-off groups for every landing
 SIGNOFF := signoff run signoff/quagga_tdc.toml
+SIGNOFF_ECO := signoff run signoff/quagga_tdc_eco.toml
 
-.PHONY: function-checks early ci
+.PHONY: function-checks eco-config early ci
 function-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the crossing ECO's configuration holds the locked limits and names the design as release 1.1 does
+eco-config:
+	$(SIGNOFF_ECO) --only lock,design --out build/signoff/eco_config
 
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
 
-ci: model-check xcheck xcheck-faults assertion-checks antenna-strict-faults function-checks ci-place check-floorplan-faults \
+ci: model-check xcheck xcheck-faults assertion-checks antenna-strict-faults function-checks eco-config ci-place check-floorplan-faults \
 	check-constraint-faults early

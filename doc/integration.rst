@@ -35,7 +35,7 @@ All four clocks enter at pins on the north edge, and their generators are outsid
    * - clk_bx
      - 40.08 MHz
      - 24.9501
-     - chip clock generator
+     - timing decoder
      - middle, east of clk_core
      - rises with every third rising edge of clk_core
    * - clk_ro

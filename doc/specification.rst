@@ -178,7 +178,7 @@ Four clocks enter at pins on the north edge, and their generators are outside th
      - 8,235
    * - clk_bx
      - 24.9501
-     - chip clock generator
+     - timing decoder
      - trigger input registers, bunch counter
      - 17
    * - clk_ro
@@ -194,7 +194,7 @@ Four clocks enter at pins on the north edge, and their generators are outside th
 
 Flip-flops are counted in the scan chains of the synthesized netlist at EDGE_FIFO_DEPTH = 4, synchronizers included.
 
-clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge, and the clk_bx tree is delayed to the mean arrival of clk_core (see Clock tree), so that the boundary needs few hold buffers.
+clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge, and the clk_bx tree is delayed to the mean arrival of clk_core (see Clock tree), so that the boundary needs few hold buffers. The chip may deliver either clock up to 0.25 ns after the other at every corner. Every clk_bx to clk_core register path therefore has at least 0.25 ns of hold slack and of setup slack at slow, typical and fast. In release 1.2 delay cells at the data pins of the capturing clk_core registers give the paths that fell short their hold slack (see Crossing ECO).
 
 clk_ro and pclk are asynchronous to every other clock. Every crossing passes through a two-stage synchronizer in the receiving clock, or is a data word that a handshake holds stable while a synchronized request qualifies it. Each crossing is bounded by set_max_delay of one clk_core period (8.3167 ns, and 50 ns in shift) with set_false_path -hold. No clock group is declared, so any path between unrelated clocks that is not in the table below is timed and fails.
 
@@ -849,3 +849,10 @@ RTL freeze
 The RTL is frozen. The sources in rtl/ are those of commit 77f7955, the first to pass the testbench, coverage and mutants together, and the first full pass to GDS was built from them. The routed runs have called for no RTL change so far. The misses they show lie in the clock tree, in nets that detour around the macros and in the order in which the repair stage reads its constraints, as the run records describe. The outline above is fixed from the frozen netlist.
 
 A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit message, and brings a new synthesis and a new outline by the same formula.
+
+Crossing ECO
+------------
+
+Release 1.2 is a timing ECO on the final database of release 1.1, and leaves its RTL, netlist function, placement, clock trees and constraints as they are. The ECO reads release 1.1's own extraction at the three corners and finds every clk_bx to clk_core register path with less than 0.30 ns of hold slack at any corner, that is the 0.25 ns window and 0.05 ns for the difference from sign-off's extraction. Each such path gets a delay cell (sg13g2_dlygate4sd1_1, sd2_1 or sd3_1, the smallest that reaches 0.30 ns) between its capturing register's data pin and the net that drives it, so that the net's other loads see no delay. The message_toggle net, which also feeds the accept and event counter setup paths, keeps its own timing in this way. A cell that leaves the pin under 0.25 ns of setup slack at slow is reported. The cells are named hold_crossing_N and count against the one hold-buffer budget.
+
+Every cell of release 1.1 is locked while the delay cells are legalized into free sites beside their registers, and only the nets whose pins changed lose their wires and are routed again. Antenna repair, fill, the final database, DEF, netlist, extraction and GDS then follow as in the finishing stage of release 1.1. The sign-off configuration of the ECO holds the same limits, and compares its layout with release 1.1 for ports, logic, placement, clock trees, pins, pin order and outline.

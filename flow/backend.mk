@@ -72,41 +72,46 @@ $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
 	ECO_STEP=repair ECO_FROM=8_eco2 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
 # fill, final database, DEF, netlist, parasitics and GDS
+# the same steps finish release 1.1 in $(BUILD) and the crossing ECO in $(ECO_BUILD), each from the 8_eco.odb of
+# its own folder
+define finish_stage
+$(1)/stamps/finish: $(1)/8_eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py constraints/func.sdc FORCE
+	$$(stamp)
+
+$(1)/9_final.odb $(1)/9_final.def $(1)/9_final.v $(1)/9_final.spef &: $(1)/stamps/finish
+	BUILD_DIR=$(1) $$(BACKEND) flow/finish.tcl 2>&1 | tee $(1)/logs/9_final.log
+	klayout -zz -r flow/layout_image.py -rd def_file=$(1)/9_final.def \
+		-rd png_file=$(1)/reports/9_final.png -rd width=1100 -rd height=520
+
+$(1)/stamps/gds: $(1)/9_final.def flow/stream_gds.py FORCE
+	$$(stamp)
+
+$(1)/9_final.gds: $(1)/stamps/gds
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(1)/9_final.def -rd gds_file=$$@ 2>&1 \
+		| tee $(1)/logs/9_gds.log
+endef
+
 .PHONY: finish
 finish: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.gds
-
-$(BUILD)/stamps/finish: $(BUILD)/8_eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py constraints/func.sdc FORCE
-	$(stamp)
-
-$(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef &: $(BUILD)/stamps/finish
-	$(BACKEND) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
-	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/9_final.def \
-		-rd png_file=$(BUILD)/reports/9_final.png -rd width=1100 -rd height=520
-
-$(BUILD)/stamps/gds: $(BUILD)/9_final.def flow/stream_gds.py FORCE
-	$(stamp)
-
-$(BUILD)/9_final.gds: $(BUILD)/stamps/gds
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/9_final.def -rd gds_file=$@ 2>&1 \
-		| tee $(BUILD)/logs/9_gds.log
+$(eval $(call finish_stage,$(BUILD)))
 
 # clock, skew schedule and hold buffer figures
 # every script runs, on the final database with its extracted parasitics unless told otherwise, and the target
 # fails if any of them misses
-MEASURE_DB ?= $(BUILD)/9_final.odb
-MEASURE_PARASITICS ?= $(BUILD)/9_final.spef
+MEASURE_DB ?= $(FINAL)/9_final.odb
+MEASURE_PARASITICS ?= $(FINAL)/9_final.spef
 MEASURE := MEASURE_DB=$(MEASURE_DB) MEASURE_PARASITICS=$(MEASURE_PARASITICS) openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: measure
 measure: $(MEASURE_DB) $(filter-out placement,$(MEASURE_PARASITICS))
-	@mkdir -p $(BUILD)/reports
-	@rm -f $(BUILD)/reports/measure_clocks.txt $(BUILD)/reports/measure_schedule.txt
+	@mkdir -p $(FINAL)/reports
+	@rm -f $(FINAL)/reports/measure_clocks.txt $(FINAL)/reports/measure_schedule.txt
 	status=0; \
 	for mode in func shift; do \
-		MEASURE_MODE=$$mode MEASURE_REPORT=$(BUILD)/reports/measure_clocks.txt $(MEASURE) scripts/measure_clocks.tcl || status=1; \
-		MEASURE_MODE=$$mode MEASURE_REPORT=$(BUILD)/reports/measure_schedule.txt $(MEASURE) scripts/measure_schedule.tcl || status=1; \
+		MEASURE_MODE=$$mode MEASURE_REPORT=$(FINAL)/reports/measure_clocks.txt $(MEASURE) scripts/measure_clocks.tcl || status=1; \
+		MEASURE_MODE=$$mode MEASURE_REPORT=$(FINAL)/reports/measure_schedule.txt $(MEASURE) scripts/measure_schedule.tcl || status=1; \
 	done; \
-	MEASURE_REPORT=$(BUILD)/reports/measure_hold_buffers.txt $(MEASURE) scripts/measure_hold_buffers.tcl || status=1; \
+	MEASURE_REPORT=$(FINAL)/reports/measure_hold_buffers.txt $(MEASURE) scripts/measure_hold_buffers.tcl || status=1; \
 	exit $$status
 
 # each measurement must fail on the faults that the case plants in a copy of the clock-tree database
@@ -127,23 +132,34 @@ measure-faults: $(BUILD)/6_cts.odb
 
 # feed points for static IR drop, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 .PHONY: power-sources
-power-sources: $(BUILD)/9_final.odb
+power-sources: $(FINAL)/9_final.odb
 	SOURCES_DB=$< SOURCES_FILE=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 	git diff --exit-code signoff/power_sources.toml
 
 # whole sign-off
-# every stage is rebuilt as its inputs' content requires, then the sign-off command, every project check and the
-# hand-off run; all of them run even when one fails, and the target fails if any did. The hand-off comes after the
-# sign-off command, since it copies the parasitics that the command extracts. The command writes its main figures
-# into runs/signoff.csv (--record), which is committed with the run's record
+# every stage is rebuilt as its inputs' content requires: release 1.1 and then the crossing ECO on its final
+# database. The sign-off command judges both configurations, every project check runs on the ECO's final database
+# and the hand-off views are written from it; all of them run even when one fails, and the target fails if any did.
+# The command's run on release 1.1 goes alongside the ECO, and its run on the ECO alongside the project checks. The
+# hand-off comes after the command's run on the ECO, since it copies the parasitics that the command extracts.
+# That run writes its main figures into runs/signoff.csv (--record); release 1.1 is held to its committed row
 .PHONY: signoff
-signoff: finish
+signoff:
+	$(MAKE) --no-print-directory finish
+	mkdir -p $(BUILD)/logs $(ECO_BUILD)/logs
 	status=0; \
-	$(SIGNOFF) --record || status=1; \
+	$(SIGNOFF) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-finish || { echo "crossing ECO failed"; status=1; }; \
+	$(SIGNOFF_ECO) --record > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
 	for check in xcheck scan-shift measure check-floorplan antenna-strict; do \
-		$(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
 	done; \
-	for target in handoff handoff-check; do \
+	wait $$release || status=1; \
+	cat $(BUILD)/logs/signoff.log; \
+	$(MAKE) --no-print-directory crossing-window-faults || { echo "project check crossing-window-faults failed"; status=1; }; \
+	wait $$eco || status=1; \
+	cat $(ECO_BUILD)/logs/signoff.log; \
+	for target in handoff handoff-check measure-crossing; do \
 		$(MAKE) --no-print-directory $$target || { echo "hand-off $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -153,10 +169,10 @@ signoff: finish
 # a lower one, joins them (scripts/antenna_strict.py); the sign-off command runs the kit's own deck. The fault
 # case is the kit's inverter with a Metal2 plate on its input
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_STRICT := $(abspath $(BUILD)/antenna_strict)
+ANTENNA_STRICT := $(abspath $(FINAL)/antenna_strict)
 
 .PHONY: antenna-strict antenna-strict-faults
-antenna-strict: $(BUILD)/9_final.gds
+antenna-strict: $(FINAL)/9_final.gds
 	mkdir -p $(ANTENNA_STRICT)
 	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $(ANTENNA_STRICT)/strict.drc
 	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $<) -rd topcell=$(DESIGN) \
@@ -179,21 +195,21 @@ antenna-strict-faults:
 
 # scan shift
 # every chain is flushed and shifted through in a simulation of the netlist with the kit's cell models
-SCAN_NETLIST ?= $(BUILD)/9_final.v
+SCAN_NETLIST ?= $(FINAL)/9_final.v
 
 .PHONY: scan-shift scan-shift-faults
 scan-shift: $(SCAN_NETLIST)
-	mkdir -p $(BUILD)/scan_shift
-	scripts/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/scan_shift 2>&1 | tee $(BUILD)/scan_shift/scan_shift.log
+	mkdir -p $(FINAL)/scan_shift
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(FINAL)/scan_shift 2>&1 | tee $(FINAL)/scan_shift/scan_shift.log
 
 # the shift must fail on a copy of the netlist in which the case cuts chain 6
 scan-shift-faults: $(SCAN_NETLIST)
-	mkdir -p $(BUILD)/scan_shift/faults
-	sed -f tests/cases/scan_chain_break.sed $(SCAN_NETLIST) > $(BUILD)/scan_shift/faults/netlist.v
-	test "$$(diff $(SCAN_NETLIST) $(BUILD)/scan_shift/faults/netlist.v | grep -c '^>')" -eq 1
-	! scripts/scan_shift.sh $(BUILD)/scan_shift/faults/netlist.v $(BUILD)/scan_shift/faults 6 \
-		> $(BUILD)/scan_shift/faults.log 2>&1
+	mkdir -p $(FINAL)/scan_shift/faults
+	sed -f tests/cases/scan_chain_break.sed $(SCAN_NETLIST) > $(FINAL)/scan_shift/faults/netlist.v
+	test "$$(diff $(SCAN_NETLIST) $(FINAL)/scan_shift/faults/netlist.v | grep -c '^>')" -eq 1
+	! scripts/scan_shift.sh $(FINAL)/scan_shift/faults/netlist.v $(FINAL)/scan_shift/faults 6 \
+		> $(FINAL)/scan_shift/faults.log 2>&1
 	grep -q "^SCAN TRACE FAIL: chain 6: after .* the chain reaches no scan input and no scan output" \
-		$(BUILD)/scan_shift/faults.log
-	grep -q "^SCAN SHIFT FAIL: chain 6 (clk_ro): the chain never delivers" $(BUILD)/scan_shift/faults.log
+		$(FINAL)/scan_shift/faults.log
+	grep -q "^SCAN SHIFT FAIL: chain 6 (clk_ro): the chain never delivers" $(FINAL)/scan_shift/faults.log
 	@echo "scan shift failed on the cut chain, as it must"

@@ -1,16 +1,16 @@
 # hand-off views
-# every view is written from the final database into $(BUILD)/handoff, apart from the parasitics, which are
+# every view is written from the final database into $(FINAL)/handoff, apart from the parasitics, which are
 # sign-off's. Each timing view has an openroad session of its own, one corner and one mode, since with several
 # corners loaded every view gets the slow corner's delays
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF := $(FINAL)/handoff
+HANDOFF_WORK := $(FINAL)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_SESSION = HANDOFF_DB=$(BUILD)/9_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_SESSION = HANDOFF_DB=$(FINAL)/9_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 	openroad -no_init -exit -threads $(THREADS)
 
 # sign-off's parasitics, by the kit's corner names
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 KIT_CORNER_slow := slow_1p08V_125C
 KIT_CORNER_typ := typ_1p20V_25C
 KIT_CORNER_fast := fast_1p32V_m40C
@@ -24,13 +24,13 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
 .PHONY: handoff handoff-check handoff-check-faults
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/9_final.gds
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/9_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 # abstract, netlists and pin order
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v $(HANDOFF)/pin_order.txt &: \
-		$(BUILD)/9_final.odb flow/handoff_views.tcl
+		$(FINAL)/9_final.odb flow/handoff_views.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_SESSION) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/views.log
 
@@ -38,21 +38,21 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v $(HAND
 # copies of the extraction that sign-off timed, which it writes on every run. A copy older than the final
 # database belongs to an earlier layout and is refused
 .SECONDEXPANSION:
-$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_PARASITICS)/$$(KIT_CORNER_$$*).spef $(BUILD)/9_final.odb
-	test $< -nt $(BUILD)/9_final.odb || { echo "$<: sign-off's extraction is older than $(BUILD)/9_final.odb"; exit 1; }
+$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_PARASITICS)/$$(KIT_CORNER_$$*).spef $(FINAL)/9_final.odb
+	test $< -nt $(FINAL)/9_final.odb || { echo "$<: sign-off's extraction is older than $(FINAL)/9_final.odb"; exit 1; }
 	mkdir -p $(HANDOFF)
 	cp $< $@
 	@echo "$@: sign-off's extraction $<"
 
 $(SIGNOFF_PARASITICS)/%.spef:
-	@echo "$@: no extraction from sign-off; run the sign-off command on $(BUILD)/9_final.odb first"
+	@echo "$@: no extraction from sign-off; run the sign-off command on $(FINAL)/9_final.odb first"
 	@exit 1
 
 # constraints
 # the committed constraints resolved on the final database at each corner. The session also leaves in
 # $(HANDOFF_WORK) the port slacks, input slews and clock arrivals that the model, the skew schedule and the
 # read-back take from it
-HANDOFF_SDC_INPUTS := $(BUILD)/9_final.odb $(HANDOFF)/$(DESIGN)_%.spef flow/handoff_setup.tcl flow/handoff_sdc.tcl \
+HANDOFF_SDC_INPUTS := $(FINAL)/9_final.odb $(HANDOFF)/$(DESIGN)_%.spef flow/handoff_setup.tcl flow/handoff_sdc.tcl \
 	scripts/clock_arrival.tcl
 
 $(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/func.sdc
@@ -68,7 +68,7 @@ $(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/shift.sdc
 
 # timing models
 # the constraints of each mode and corner come first, and read that corner's parasitics
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.sdc $(BUILD)/9_final.odb flow/handoff_setup.tcl flow/handoff_model.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.sdc $(FINAL)/9_final.odb flow/handoff_setup.tcl flow/handoff_model.tcl
 	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 		$(HANDOFF_SESSION) flow/handoff_model.tcl 2>&1 | tee $(HANDOFF_WORK)/model_$*.log
 
@@ -96,9 +96,9 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_VIEWS) flow/handoff_setup.tcl scripts/han
 # on every routing layer
 PYTHON_EXE ?= python3
 
-$(HANDOFF_WORK)/check_gds.log: $(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def scripts/handoff_gds.py
+$(HANDOFF_WORK)/check_gds.log: $(HANDOFF)/$(DESIGN).gds $(FINAL)/9_final.def scripts/handoff_gds.py
 	mkdir -p $(HANDOFF_WORK)
-	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def $(DESIGN) \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(FINAL)/9_final.def $(DESIGN) \
 		> $(HANDOFF_WORK)/check_gds.txt 2>&1 || { cat $(HANDOFF_WORK)/check_gds.txt; exit 1; }
 	tail -1 $(HANDOFF_WORK)/check_gds.txt
 	cp $(HANDOFF_WORK)/check_gds.txt $@
@@ -111,12 +111,12 @@ handoff-check: $(foreach check,$(HANDOFF_CHECKS) gds,$(HANDOFF_WORK)/check_$(che
 # model with the setup arc of scan_in[6] moved; the stream check on a copy with a renamed top cell, a shape
 # outside the die and no Metal3; the parasitics copy on a missing and on a stale extraction. The copy is tried in
 # a make of its own with the final database marked old, so that it can never restart the layout stages
-HANDOFF_FAULT := $(BUILD)/handoff_fault
+HANDOFF_FAULT := $(FINAL)/handoff_fault
 HANDOFF_FAULT_READ = HANDOFF_DIR=$(HANDOFF_FAULT)/views HANDOFF_WORK=$(HANDOFF_FAULT)/work HANDOFF_CHECK=model \
 	HANDOFF_CORNER=slow $(HANDOFF_READ)
 
 handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK)/check_netlist_shift_slow.log \
-		$(HANDOFF)/$(DESIGN).gds $(BUILD)/9_final.def tests/cases/handoff_setup_arc.sed tests/cases/handoff_scan_arc.sed \
+		$(HANDOFF)/$(DESIGN).gds $(FINAL)/9_final.def tests/cases/handoff_setup_arc.sed tests/cases/handoff_scan_arc.sed \
 		tests/cases/handoff_gds_faults.py
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/work $(HANDOFF_FAULT)/parasitics
@@ -139,7 +139,7 @@ handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK
 	grep -q "^HANDOFF COMPARISON FAILED: 1 of [0-9]* port checks depart" $(HANDOFF_FAULT)/comparison_shift.txt
 
 	$(PYTHON_EXE) tests/cases/handoff_gds_faults.py $(HANDOFF)/$(DESIGN).gds $(HANDOFF_FAULT)/views/$(DESIGN).gds
-	! $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_FAULT)/views/$(DESIGN).gds $(BUILD)/9_final.def $(DESIGN) \
+	! $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_FAULT)/views/$(DESIGN).gds $(FINAL)/9_final.def $(DESIGN) \
 		> $(HANDOFF_FAULT)/gds.log 2>&1
 	grep -q "^gds fail: top cells are $(DESIGN)_renamed, not $(DESIGN)$$" $(HANDOFF_FAULT)/gds.log
 	grep -q "^gds fail: extent .* differs from the die" $(HANDOFF_FAULT)/gds.log
@@ -147,11 +147,11 @@ handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK
 	grep -q "^HANDOFF GDS CHECK FAILED: 3 failures" $(HANDOFF_FAULT)/gds.log
 
 	echo "*SPEF" > $(HANDOFF_FAULT)/parasitics/$(KIT_CORNER_typ).spef
-	touch -r $(BUILD)/9_final.odb -d "-1 hour" $(HANDOFF_FAULT)/parasitics/$(KIT_CORNER_typ).spef
-	! $(MAKE) --no-print-directory -o $(BUILD)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
+	touch -r $(FINAL)/9_final.odb -d "-1 hour" $(HANDOFF_FAULT)/parasitics/$(KIT_CORNER_typ).spef
+	! $(MAKE) --no-print-directory -o $(FINAL)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
 		SIGNOFF_PARASITICS=$(HANDOFF_FAULT)/parasitics $(HANDOFF_FAULT)/views/$(DESIGN)_slow.spef > $(HANDOFF_FAULT)/spef_missing.log 2>&1
 	grep -q "$(KIT_CORNER_slow).spef: no extraction from sign-off" $(HANDOFF_FAULT)/spef_missing.log
-	! $(MAKE) --no-print-directory -o $(BUILD)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
+	! $(MAKE) --no-print-directory -o $(FINAL)/9_final.odb HANDOFF=$(HANDOFF_FAULT)/views \
 		SIGNOFF_PARASITICS=$(HANDOFF_FAULT)/parasitics $(HANDOFF_FAULT)/views/$(DESIGN)_typ.spef > $(HANDOFF_FAULT)/spef_stale.log 2>&1
 	grep -q "$(KIT_CORNER_typ).spef: sign-off's extraction is older than" $(HANDOFF_FAULT)/spef_stale.log
 	test ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_slow.spef -a ! -e $(HANDOFF_FAULT)/views/$(DESIGN)_typ.spef
@@ -160,14 +160,14 @@ handoff-check-faults: $(HANDOFF_WORK)/check_netlist_func_slow.log $(HANDOFF_WORK
 # clk_bx and clk_core crossing
 # the slack of the register paths between the two clocks, which the integration notes give as the skew that the
 # chip may leave between their pins: one session a corner, on sign-off's extraction of that corner
-CROSSING_REPORT := $(BUILD)/reports/measure_crossing.txt
+CROSSING_REPORT := $(FINAL)/reports/measure_crossing.txt
 
 .PHONY: measure-crossing
-measure-crossing: $(BUILD)/9_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+measure-crossing: $(FINAL)/9_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
 		scripts/measure_crossing.tcl scripts/measure_setup.tcl constraints/func.sdc
 	@rm -f $(CROSSING_REPORT)
 	for corner in $(HANDOFF_CORNERS); do \
-		MEASURE_CORNER=$$corner MEASURE_DB=$(BUILD)/9_final.odb MEASURE_PARASITICS=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+		MEASURE_CORNER=$$corner MEASURE_DB=$(FINAL)/9_final.odb MEASURE_PARASITICS=$(HANDOFF)/$(DESIGN)_$$corner.spef \
 			MEASURE_REPORT=$(CROSSING_REPORT) openroad -no_init -exit -threads $(THREADS) scripts/measure_crossing.tcl \
 			|| exit 1; \
 	done
