@@ -109,25 +109,33 @@ clk_bx against clk_core
 
 clk_bx and clk_core must reach the block's pins edge-aligned, every rising edge of clk_bx together with a rising edge of clk_core. The block's constraints define both clocks at their pins with no source latency and no skew between them, and time the trigger messages from clk_bx into clk_core as ordinary synchronous paths. These paths lie inside the block, so the timing model does not show them, and the chip's timing run cannot check them. The skew that the chip leaves between the two pins adds directly to them, so it must stay within their slack.
 
-A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack.
+A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack. The chip may deliver either clock up to 0.25 ns after the other at every corner: every clk_bx to clk_core register path has at least 0.25 ns of hold slack and of setup slack at slow, typical and fast. Release 1.2 reaches that window by delay cells at the data pins of the capturing clk_core registers (the specification, Crossing ECO).
 
-.. list-table:: Slack of the clk_bx to clk_core register paths, in ns (release build of 6bdd386, final database, sign-off's extraction at each corner, func constraints, one corner a session, ``make measure-crossing``)
+.. list-table:: Slack of the clk_bx to clk_core register paths, in ns (release 1.2 build of 6075b0a, the ECO's final database, sign-off's extraction at each corner, func constraints, one corner a session, ``make measure-crossing``)
    :header-rows: 1
 
    * - Corner
      - Hold slack, the most by which clk_core may lag
+     - Binding hold path
      - Setup slack, the most by which clk_bx may lag
+     - Binding setup path
    * - slow
-     - 0.279
-     - 2.720
+     - 0.847
+     - u_trigger.bunch[7] to u_trigger.acc_bunch[7]
+     - 2.729
+     - u_trigger.message_toggle to u_trigger.event_count[15]
    * - typical
-     - 0.140
-     - 4.814
+     - 0.484
+     - u_trigger.bunch[7] to u_trigger.acc_bunch[7]
+     - 4.819
+     - u_trigger.message_toggle to u_trigger.event_count[15]
    * - fast
-     - 0.077
-     - 5.989
+     - 0.305
+     - u_trigger.message_ecr to u_trigger.event_count[1]
+     - 5.992
+     - u_trigger.message_toggle to u_trigger.event_count[15]
 
-The fast corner binds. On this design clk_core may reach its pin at most 0.077 ns after clk_bx, so the two clocks are best routed as a matched pair from the clock generator. The binding path at every corner runs from u_trigger.message_toggle (clk_bx) to u_trigger.toggle_seen (clk_core) for hold and to u_trigger.event_count[15] for setup. The hold slack already includes the block's hold uncertainty of 50 ps. There is no register path from clk_core into clk_bx. ``make measure-crossing`` writes these figures into reports/measure_crossing.txt of the build; the release 1.0 build had 0.143 ns at fast, read with all three corners in one session and the nominal extraction.
+The fast corner binds, and leaves 0.055 ns beyond the window. The hold slack already includes the block's hold uncertainty of 50 ps. There is no register path from clk_core into clk_bx. ``make measure-crossing`` writes these figures into reports/measure_crossing.txt beside the final database, and fails on any slack under 0.25 ns. Release 1.1 had 0.279, 0.140 and 0.077 ns of hold slack at slow, typical and fast (u_trigger.message_toggle to u_trigger.toggle_seen), and fails that measurement.
 
 Ports and budgets
 -----------------

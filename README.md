@@ -54,7 +54,7 @@ The project needs the `signoff` command installed on the machine; it is the proj
 make ci
 ```
 
-This runs the reference model's self-test, the four-state reset check and its planted fault, the testbench with the assertions bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
+This runs the reference model's self-test, the four-state reset check and its planted fault, the testbench with the assertions bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the ECO's configuration against the lock (`signoff run signoff/quagga_tdc_eco.toml --only lock,design`), the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
 
 ## Sign-off
 
@@ -62,7 +62,7 @@ This runs the reference model's self-test, the four-state reset check and its pl
 make signoff
 ```
 
-This rebuilds every stage whose inputs changed, to `build/quagga_tdc/9_final.odb` and `9_final.gds`, then runs the whole `signoff run signoff/quagga_tdc.toml` and the project's own checks, which cover what the command does not measure:
+This rebuilds every stage whose inputs changed: release 1.1 to `build/quagga_tdc/9_final.odb` and `9_final.gds`, then the crossing ECO on that database (`make eco-finish`, eco/crossing.mk) to `build/quagga_tdc_eco/9_final.odb` and `9_final.gds`. It runs the whole sign-off command on both configurations, `signoff/quagga_tdc.toml` (release 1.1) and `signoff/quagga_tdc_eco.toml` (release 1.2, the same limits with a [frozen] table against release 1.1), and the project's own checks on the ECO's final database, which cover what the command does not measure:
 
 | Check | Target | Script |
 | --- | --- | --- |
@@ -74,8 +74,9 @@ This rebuilds every stage whose inputs changed, to `build/quagga_tdc/9_final.odb
 | utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers, hit input registers | the floorplan's | `make check-floorplan` (scripts/check_floorplan.tcl) |
 | antenna ratios of the final GDS with a diode counted only where the metal judged, or a lower one, joins it to the gate (a run-time copy of the kit's deck; sign-off runs the kit's own) | no violation | `make antenna-strict` (scripts/antenna_strict.py) |
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
+| slack of every clk_bx to clk_core register path, hold and setup, slow, typical and fast, one corner a session on sign-off's extraction | 0.25 ns | `make measure-crossing` (scripts/measure_crossing.tcl) |
 
-Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
+Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. `make signoff` also runs `make crossing-window-faults`, in which the crossing measurement must fail on release 1.1 at typical and fast. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at release 1.1. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
 
 ## Layout of the repository
 
@@ -88,8 +89,9 @@ Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `ma
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | synthesis configuration, the OpenROAD stages and the skew schedule |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, feed points, pending list |
+| eco/ | the crossing ECO of release 1.2: its script, make rules and close-up picture |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, locked limits, feed points, pending list |
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
 
-The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, then three rounds of repair with extracted parasitics), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt: the skew that the integration notes allow between the two clock pins.
+The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, then three rounds of repair with extracted parasitics), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to release 1.1's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
