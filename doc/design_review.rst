@@ -79,13 +79,13 @@ Review findings
      - medium
      - The skew schedule gives each pin's offset at the slow and at the fast corner, and hold budgets use the fast figure.
      - scheduled-arrival script at both corners on the routed design
-     - Passes on the routed design of 6bdd386, the release 1.1 build, whose one ``make signoff`` from a clean checkout ended SIGNOFF PASS: every scheduled pin lies within 150 ps of its figure at slow and at fast. The SRAM clock pins are -0.882 to -1.022 ns from the clock mean at slow against -0.95 and -0.391 to -0.456 ns at fast against -0.50, and the matcher registers -0.009 to +0.074 ns at slow and -0.041 to +0.025 ns at fast against 0. It passed in the same way on the builds of 51f9159 and of 0f6a7a5 (release 1.0). At b18747b, before the clock distribution was built from the floorplan, 690 pins missed (the run records of the clock distribution, of release 1.0, of the channel height and of release 1.1).
+     - Passes on the routed design of 6bdd386, the release 1.1 build, whose one ``make signoff`` from a clean checkout ended SIGNOFF PASS: every scheduled pin lies within 150 ps of its figure at slow and at fast. The SRAM clock pins are -0.882 to -1.022 ns from the clock mean at slow against -0.95 and -0.391 to -0.456 ns at fast against -0.50, and the matcher registers -0.009 to +0.074 ns at slow and -0.041 to +0.025 ns at fast against 0. It passed in the same way on the builds of 51f9159 and of 0f6a7a5 (release 1.0), and with the same figures on the ECO's final database in the release 1.2 build of 6075b0a, whose clock trees are release 1.1's. At b18747b, before the clock distribution was built from the floorplan, 690 pins missed (the run records of the clock distribution, of release 1.0, of the channel height and of release 1.1).
    * - R11
      - SRAM hold was understated. At realistic clock transitions DIN needs 1.07 ns and ADDR 1.00 ns of hold at slow, against 0.36 ns clock to output of a scan flop, so a 0.6 ns early SRAM clock leaves every input 0.08 to 0.18 ns short.
      - medium
      - SRAM clock pins are placed 0.9 to 1.0 ns early at slow, and inputs that still miss hold get delay cells from the hold-buffer budget.
      - sign-off hold at slow and fast on the routed design; hold-buffer area script
-     - Passes on the routed design of 6bdd386, the release 1.1 build: sign-off hold is met at slow, typical and fast (+0.163, +0.117 and +0.050 ns), SRAM inputs included, with hold buffers at 0.98% of standard-cell area (573 buffers). The SRAM clock pins are 0.882 to 1.022 ns early at slow (the run record of release 1.1). The builds of 51f9159 (worst +0.051 ns, 0.97%) and of 0f6a7a5, release 1.0 (worst +0.035 ns, 0.92%), passed in the same way.
+     - Passes on the routed design of 6bdd386, the release 1.1 build: sign-off hold is met at slow, typical and fast (+0.163, +0.117 and +0.050 ns), SRAM inputs included, with hold buffers at 0.98% of standard-cell area (573 buffers). The SRAM clock pins are 0.882 to 1.022 ns early at slow (the run record of release 1.1). The builds of 51f9159 (worst +0.051 ns, 0.97%) and of 0f6a7a5, release 1.0 (worst +0.035 ns, 0.92%), passed in the same way. Release 1.2, the build of 6075b0a, adds 15 delay cells on the clk_bx to clk_core paths from the same budget: sign-off hold is again +0.163, +0.117 and +0.050 ns, and hold buffers take 1.00% (588 buffers; the run records of the crossing ECO and of release 1.2).
    * - S1
      - A leading edge whose trailing edge is lost enters the bank thousands of cycles late. With offset 300, width 60, D of 60 and a hit every 50 cycles, the lead at 100 is pending, its trailing edge finds the edge FIFO full, and the next edge of the channel, at 2,400, carries the lost flag and closes the hit. Time 100 is then written at 2,400, looks like a future time modulo 4,096, searches stop on it and retirement stays a lap late.
      - high

@@ -3,7 +3,7 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-Release 1.1 is signed off: ``make signoff`` on a clean checkout of 6bdd386, with an empty build folder, ended SIGNOFF PASS, and every project check and the hand-off check passed on its database (run record Release 1.1 build and sign-off). Every figure below is from that release build unless it names another. Release 1.0, the layout of 0f6a7a5, was not signed off and is replaced.
+Release 1.2 is signed off: ``make signoff`` on a clean checkout of 6075b0a, with an empty build folder, built release 1.1 and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check and the hand-off check passed on the ECO's final database (run records Release 1.2 build and sign-off, and Crossing ECO). Release 1.2 is the layout of release 1.1 (6bdd386) with 15 delay cells added in the trigger unit, which widen the window between the clk_bx and clk_core pins to 0.25 ns; nothing else moved. Every figure below is from the release 1.2 build unless it names another. Release 1.1 is replaced by it, and release 1.0, the layout of 0f6a7a5, was not signed off.
 
 Outline and placement
 ---------------------
@@ -58,7 +58,7 @@ Insertion delay
 
 The port budgets of the block count from the mean arrival of each clock at the block's registers. A chip clock tree that treats a block clock pin as one sink must therefore deliver the edge to that pin early by the mean register arrival below, so that the block's registers see the edge together with the chip's own. The latest arrival is the insertion delay that the specification limits to 2.7 ns. The trees are the same in both modes, and so are these figures.
 
-.. list-table:: Clock arrival inside the block, from the pin, in ns (release build of 6bdd386, final database, nominal extraction, scripts/measure_clocks.tcl)
+.. list-table:: Clock arrival inside the block, from the pin, in ns (release 1.2 build of 6075b0a, the ECO's final database, nominal extraction, scripts/measure_clocks.tcl; the same as release 1.1)
    :header-rows: 1
 
    * - Clock
@@ -272,7 +272,7 @@ The chip grid feeds the block through horizontal TopMetal2 straps, VDD and VSS a
 
 Static IR drop is counted from the feed points to the cells, at the activity of the sustained workload run. The drops of the block and of the chip grid down to the feed points add, so the two levels share the requirement's static budget of 2.5% per rail (30 mV at 1.2 V).
 
-.. list-table:: Supply figures (sign-off run of the release build of 6bdd386, typical corner)
+.. list-table:: Supply figures (sign-off run of the ECO configuration in the release 1.2 build of 6075b0a, typical corner)
    :header-rows: 1
 
    * - Figure
@@ -294,14 +294,14 @@ Static IR drop is counted from the feed points to the cells, at the activity of 
      - 31.1 mA
      - 31.1 mA
 
-The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
+The ECO's 15 delay cells add 0.3 uW to release 1.1's workload power (37.3090 mW against 37.3093 mW in the two sign-off runs of the release 1.2 build) and leave both IR drops as they were. The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
 
 Scan and test
 -------------
 
 Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
 
-.. list-table:: Chains (release build of 6bdd386)
+.. list-table:: Chains (release 1.2 build of 6075b0a)
    :header-rows: 1
 
    * - Chain
@@ -351,7 +351,7 @@ In functional operation scan_en and scan_mode must be held low. scan_en also ope
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database into build/quagga_tdc/handoff/, and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. ``make signoff`` writes and checks them after the sign-off command, since the SPEF views are copies of the extraction that the command made.
+``make handoff`` writes every view from the final database, the ECO's by default, into its handoff/ folder (build/quagga_tdc_eco/handoff/ for release 1.2), and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. ``make signoff`` writes and checks them after the sign-off command, since the SPEF views are copies of the extraction that the command made.
 
 .. list-table::
    :header-rows: 1

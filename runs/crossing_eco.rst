@@ -47,7 +47,7 @@ The delay cell of toggle_seen hangs on the message_toggle net as one more load, 
      - sg13g2_dlygate4sd1_1
      - 3.8
 
-The 15 cells add 232.2 um2, and the hold buffers grow from 573 to 588, 1.00% of the standard-cell area. Legalization moved them 114 um in all. The detailed router's passes over the 30 rerouted nets left 92, 79, 82 and then 0 violations, and check_antennas found none, so no antenna round ran. The ECO stage took 6 minutes on 8 threads. The sign-off command's [frozen] check against release 1.1 counts cells_added 15, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 36. The ROUTED statements of the two DEFs differ on the 30 nets that the ECO routed again and on six neighbours (_11996_, _20085_, net18410, net18524, net20632 and net20683) whose wires the detailed router moved while it routed them.
+The 15 cells add 232.2 um2, and the hold buffers grow from 573 to 588, 1.00% of the standard-cell area. Legalization moved them 114 um in all. The detailed router's passes over the 30 rerouted nets left 92, 79, 82 and then 0 violations, and check_antennas found none, so no antenna round ran. The ECO stage took 6 minutes on 8 threads on the copy of release 1.1, and 9 minutes in the release 1.2 build, where it ran beside the sign-off run of release 1.1; both chose the same cell for each pin, moved the cells 114.0 um in all and at most 18.1 um, and the router reported the same counts. The sign-off command's [frozen] check against release 1.1 counts cells_added 15, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 36. The ROUTED statements of the two DEFs differ on the 30 nets that the ECO routed again and on six neighbours (_11996_, _20085_, net18410, net18524, net20632 and net20683) whose wires the detailed router moved while it routed them.
 
 Slack before and after
 ----------------------
@@ -86,7 +86,7 @@ The slack of each pin is the worst clk_bx to clk_core path into it, on sign-off'
      - 0.415 / 0.527
      - 0.256 / 0.336
 
-The other nine pins lie between these. The setup slack at slow of the same pins fell by 0.2 to 0.7 ns, to 3.895 ns at worst (acc_bunch[8]). Across all clk_bx to clk_core paths:
+The other nine pins lie between these. The setup slack at slow of the clk_bx to clk_core paths into the same pins fell by 0.2 to 0.7 ns, to 3.895 ns at worst (acc_bunch[8]). The ECO's log (FLW-0122) gives for each pin its worst setup slack at slow from any start point, 2.762 to 6.522 ns after the cell, which also counts the clk_core paths into the enable multiplexers of the acc_bunch and acc_event registers. Across all clk_bx to clk_core paths:
 
 .. list-table:: The window, in ns (release 1.2 build, ``make measure-crossing``)
    :header-rows: 1

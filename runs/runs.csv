@@ -54,3 +54,8 @@ release_1_1,6bdd386,4,routed repair (first round),-0.958,-11.470,0.028,0,0,,-0.7
 release_1_1,6bdd386,4,routed repair (second round),0.000,0.000,0.051,0,0,,651 nets rerouted
 release_1_1,6bdd386,4,routed repair (third round),0.000,0.000,0.050,0,0,,164 nets rerouted; 9_final.def identical to the build of d90418c continued on fddf95a
 release_1_1,6bdd386,4,sign-off,0.050,,0.050,0,0,954821,SIGNOFF PASS (29 passed) from one make signoff on a clean checkout; every project check and the hand-off check pass
+crossing_eco_dev,6075b0a,4,crossing ECO,,,,,0,955053,on a copy of release 1.1; 15 delay cells at clk_core data pins of the trigger unit; 30 nets routed again; 0 antenna violations
+release_1_2,6075b0a,4,routed repair (third round),0.000,0.000,0.050,0,0,,release 1.1 rebuilt from a clean clone; 5_dplace.def and 9_final.def identical to release 1.1
+release_1_2,6075b0a,4,sign-off,0.050,,0.050,0,0,954821,release 1.1 configuration: SIGNOFF PASS (30 passed; record 17 of 17 equal to release 1.1)
+release_1_2,6075b0a,4,crossing ECO,,,,,0,955053,15 delay cells; 30 nets routed again; 0 antenna violations; clk_bx to clk_core hold 0.847 0.484 0.305 ns at slow typ fast
+release_1_2,6075b0a,4,sign-off (ECO),0.050,,0.050,0,0,955053,ECO configuration: SIGNOFF PASS (30 passed); frozen 7 of 7 with 15 cells added and 36 nets rerouted; every project check and the hand-off check pass

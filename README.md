@@ -2,47 +2,50 @@
 
 Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber front-end chip. It timestamps the leading and trailing strobes of 32 drift tubes in 260 ps bins, pairs them into hit words, keeps each group of eight channels in its own L1 buffer (a two-port 512x32 SRAM), selects the hits in a window around each level-1 accept or passes every hit in triggerless mode, frames them and sends the frames to the serializer as 16-bit halves through a derandomizer of two more SRAMs. It is built flat in IHP SG13G2 at 120.24 MHz (clk_core), with clk_bx at 40.08 MHz, clk_ro at 80.16 MHz and pclk at 20 MHz, in two modes (`func` and `shift`).
 
-![Final layout](runs/images/final_6bdd386.png)
+![Final layout](runs/images/final_6075b0a.png)
 
-The picture is the final layout of the release 1.1 build (6bdd386): three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of the same database over the floorplan. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
+The picture is the final layout of release 1.2, the ECO's final database in the build of 6075b0a: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. Release 1.2 is release 1.1's layout with 15 delay cells added in the trigger unit; runs/images/crossing_cells_6075b0a.png shows them (red) beside their clk_core registers (blue). runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of release 1.1 over the floorplan, which the ECO leaves as it is. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
 
 ## Status
 
-The design is **signed off**. One `make signoff` on a clean clone of 6bdd386, with an empty build folder, built every stage, ran the whole sign-off command and ended **SIGNOFF PASS** (29 checks pass, 5 not applicable); every project check and the hand-off check then passed on its final database (runs/release_1_1.rst). `signoff/pending` is empty. This is release 1.1, tagged `v1.1`. The commits after 6bdd386 add the crossing measurement (new targets `make measure-crossing` and `measure-crossing-faults` in flow/handoff.mk, with scripts/measure_crossing.tcl, which `make signoff` does not run) and the records and documents; they change no stage, no project check and no input of the sign-off command.
+The design is **signed off** as release 1.2, tagged `v1.2`. One `make signoff` on a clean clone of 6075b0a, with an empty build folder, built release 1.1, then the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (release 1.1) ended **SIGNOFF PASS** (30 checks pass, 4 not applicable) and `signoff/quagga_tdc_eco.toml` (release 1.2, with [frozen] against release 1.1) ended **SIGNOFF PASS** (30 checks pass, 4 not applicable; frozen: 15 cells added, 0 removed, resized or moved, 36 nets rerouted). Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_2.rst, runs/crossing_eco.rst). `signoff/pending` is empty. The commits after 6075b0a add only records and documents.
 
-The builds before it are recorded in runs/: the build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, with the same layout to the byte; the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst); release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits), and is replaced by release 1.1.
+Release 1.2 widens the window between the clk_bx and clk_core pins: every clk_bx to clk_core register path now has at least 0.25 ns of hold and of setup slack at every corner (release 1.1 allowed clk_core at most 0.077 ns of lag at fast). The ECO adds delay cells at 15 capturing registers of the trigger unit and routes their 30 nets again; the RTL, the constraints, the placement of every other cell and the clock trees are those of release 1.1.
 
-Every figure in the table is from the release 1.1 build, that is the `make signoff` run of 6bdd386, apart from the trial synthesis row.
+Release 1.1, tagged `v1.1` on 9729736, is the layout of 6bdd386 (runs/release_1_1.rst), rebuilt to the byte by the release 1.2 run (its 9_final.def has the same checksum); `make` still builds it, and its configuration still passes. The builds before it are recorded in runs/: the build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, with the same layout to the byte; the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst); release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits).
+
+Every figure in the table is from the release 1.2 build, that is the `make signoff` run of 6075b0a, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 6bdd386 |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 6bdd386 |
-| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, 6bdd386 |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 6bdd386 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 6bdd386; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size, 6bdd386 |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 6bdd386 |
-| Final utilization | | 64.4% (954,821 um2 of cells) | sign-off placement, 6bdd386 |
-| Setup, slow, func and shift | met | +0.050 ns func, +16.686 ns shift | sign-off slack, 6bdd386 |
-| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 6bdd386 |
-| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 6bdd386 |
-| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 6bdd386 |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 6bdd386 |
-| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 6bdd386 |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 6bdd386 |
-| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 6bdd386 |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 6bdd386 |
-| Hold buffers | under 8% of standard-cell area | 0.98% (573 buffers) | make measure, 6bdd386 |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 6bdd386 |
-| Floorplan rules | all | all | make check-floorplan, 6bdd386 |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 6bdd386 |
-| Control outputs known after reset | all | all | make xcheck, 6bdd386 |
-| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 6bdd386 |
-| Power, workload at typical | | 37.31 mW | sign-off power, 6bdd386 |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 6bdd386 |
-| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 6bdd386 |
-| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 6bdd386 |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 6075b0a |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 6075b0a |
+| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, 6075b0a |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 6075b0a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 6075b0a; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), 6075b0a |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 6075b0a |
+| Final utilization | | 64.4% (955,053 um2 of cells) | sign-off placement, 6075b0a |
+| Setup, slow, func and shift | met | +0.050 ns func, +16.691 ns shift | sign-off slack, 6075b0a |
+| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 6075b0a |
+| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 6075b0a |
+| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 6075b0a |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 6075b0a |
+| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 6075b0a |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 6075b0a |
+| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 6075b0a |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 6075b0a |
+| Hold buffers | under 8% of standard-cell area | 1.00% (588 buffers, 15 of them the ECO's delay cells) | make measure, 6075b0a |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 6075b0a |
+| Floorplan rules | all | all | make check-floorplan, 6075b0a |
+| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 6075b0a |
+| Control outputs known after reset | all | all | make xcheck, 6075b0a |
+| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 6075b0a |
+| Power, workload at typical | | 37.31 mW | sign-off power, 6075b0a |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 6075b0a |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 6075b0a |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 6075b0a |
+| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.847, 0.484, 0.305 ns (bunch[7] to acc_bunch[7] at slow and typical, message_ecr to event_count[1] at fast); setup 2.729, 4.819, 5.992 ns (message_toggle to event_count[15]) | make measure-crossing, 6075b0a |
 
 ## Tools
 
