@@ -194,6 +194,24 @@ assertion-check-faults:
 	$(call assertion_fault,l1_stage_valid_unreset,l1_buffer.sv,write_in_reset)
 	@echo "assertion checks failed on every planted fault, each with its own assertion"
 
+# each case plants one fault in a copy of an RTL file, and the named run of the testbench must fail on it
+define bench_fault
+	mkdir -p build/checks/faults/$(1)
+	sed -f tests/cases/$(1).sed rtl/$(2) > build/checks/faults/$(1)/$(2)
+	test "$$(diff rtl/$(2) build/checks/faults/$(1)/$(2) | grep -c '^>')" -eq 1
+	! RUNS=$(3) scripts/assertion_checks.sh build/checks/faults/$(1) rtl/$(2) build/checks/faults/$(1)/$(2) \
+		> build/checks/faults/$(1).log 2>&1
+	grep -Eq "^run (test=)?$(3): fail" build/checks/faults/$(1).log
+endef
+
+.PHONY: bench-faults
+bench-faults:
+	$(call bench_fault,matcher_search_no_retire,matcher.sv,rate)
+	$(call bench_fault,run_core_sticky,derandomizer.sv,reset_release)
+	grep -B4 -m1 "BENCH FAIL" build/checks/faults/run_core_sticky/run.test=reset_release.log \
+		| grep -q "clk_core took it, clk_ro missed it"
+	@echo "the rate and reset release runs failed on their planted faults, the second after a release that only clk_core took"
+
 # sign-off groups for every landing
 SIGNOFF := signoff run signoff/quagga_tdc.toml
 SIGNOFF_ECO := signoff run signoff/quagga_tdc_eco.toml
@@ -209,5 +227,5 @@ eco-config:
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
 
-ci: model-check xcheck xcheck-faults assertion-checks antenna-strict-faults function-checks eco-config ci-place check-floorplan-faults \
+ci: model-check xcheck xcheck-faults assertion-checks assertion-check-faults bench-faults antenna-strict-faults function-checks eco-config ci-place check-floorplan-faults \
 	check-constraint-faults early

@@ -39,15 +39,15 @@
     "plusargs": [
       "+test=workload",
       "+test=triggerless",
-      "+test=reset_core",
+      "+test=reset_core_apb",
       "+test=reset_ro",
-      "+test=reset_apb",
       "+test=reset_sweep",
+      "+test=reset_release",
       "+test=orbit",
       "+test=overlap",
       "+test=gap_overflow",
       "+test=ringing",
-      "+test=group_rate",
+      "+test=rate",
       "+test=review_cases"
     ]
   },

@@ -238,6 +238,27 @@ The window of an accept with stamp S is the coarse interval [S - OFFSET, S - OFF
 
 An accept's frame misses hits, and carries error bit 15, when an L1 bank has not finished its search 768 clk_core cycles after the stamp. This happens only when the readout is stalled or far slower than the offered hits.
 
+Hit rate of a bank
+------------------
+
+The hits of one group go to one L1 bank of 512 words, which the searches and the retirement of old hits share one word per cycle. A bank keeps every hit while its hit rate r (hits per clk_core cycle), the accept interval A (clk_core cycles) and the window stay inside this envelope, with D = 96 and RETIRE_MARGIN = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Condition
+   * - search time
+     - T = max(r(WIDTH + D + 2) + 1, WIDTH + 2D + 2 - OFFSET)
+   * - read port
+     - rA + T <= A
+   * - depth
+     - r(OFFSET + 2 RETIRE_MARGIN + T) + 1 <= 512
+
+The specification derives these under l1_buffer and gives worked figures. With the reset window (OFFSET 300, WIDTH 60) and an accept every 100 clk_bx cycles, a bank keeps up to 0.65 hits per cycle. No search is sustained at one hit per cycle.
+
+Above the envelope the searches fall behind the accepts and the bank fills. A hit that reaches a full bank is dropped at its write, and no hit already held is lost. HITS_DROPPED counts every dropped hit, and error bit 16 is set in the first trailer written after the drop. The frames whose windows held a dropped hit lack it and are otherwise complete, and their trailers carry bit 16 only if a later drop preceded them. Drops go on until the rate or the accepts fall back inside the envelope. A bank that falls further behind also reaches the age limit (error bit 15 and EVENTS_TIMED_OUT) and, with eight accepts waiting, the trigger FIFO (error bit 18 and ACCEPTS_DROPPED). Which comes first depends on the window. At half a hit per cycle with OFFSET 900, WIDTH 40 and an accept every 46 clk_bx cycles, the bank fills first, and hits are dropped with nothing else counted.
+
 Triggerless mode
 ----------------
 
@@ -351,6 +372,8 @@ Every reset is asserted asynchronously and released in each clock domain by a tw
      - APB registers (the configuration returns to its reset values)
      - apb_pready is low; clk_core takes the reset values with the next copy
 
+rst_core_n and rst_ro_n may be released and asserted in any order and at any distance from each other, as long as each lasts 250 ns. When one is asserted within a few nanoseconds of the other's release, the ports show the same as if the two resets had overlapped.
+
 The derandomizer reset starts within three cycles of each clock after either rst_core_n or rst_ro_n is asserted. Each side first stops (the packer sees the ring full and the readout sees it empty), then clears its pointer once it sees that the other side has stopped, so that no pointer changes while the other side reads it. It ends once both resets have ended. A frame cut by it is lost whole from the point of view of the receiver: the receiver discards a header that is not followed by a trailer before the next header.
 
 Requests that meet
@@ -361,6 +384,8 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - hit at a full L1 bank
+     - the hit is dropped and counted, and every word already in the bank is kept
    * - L1 write and matcher read on one address
      - never in one cycle: the matcher reads only words whose write finished in an earlier cycle
    * - derandomizer write and read on one address

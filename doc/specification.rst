@@ -94,6 +94,87 @@ l1_buffer
 
 Each of the four banks is a RM_IHPSG13_2P_512x32_c2_bm_bist behind ``sram_2p_512x32``, used as a ring of 512 words. Port A writes one hit per cycle at the write pointer, and port B belongs to the matcher. Both pointers are 10 bits, the top bit being the wrap bit, so a full ring (512 words between head and write pointer) is told from an empty one. A hit that finds the ring full is dropped, counted in HITS_DROPPED and flagged in the next trailer. The write pointer that the matcher sees excludes the word written in the current cycle.
 
+Sustainable rate
+^^^^^^^^^^^^^^^^
+
+Port B serves both retirement and the searches, one word per cycle, so the hit rate that a bank holds without loss is bounded by that port as well as by its 512 words. Take a bank written at r hits per clk_core cycle and searched once every A cycles, with the window's OFFSET and WIDTH in coarse cycles. A search reads every word from the window start up to the first word later than the window end plus D, which are the words of WIDTH + D + 2 coarse cycles, and takes one more cycle to return to the head. If the write side has not yet passed the window end plus D, the search waits for it. A search therefore holds the port for
+
+.. math::
+
+   T = \max\bigl(r\,(\mathrm{WIDTH} + D + 2) + 1,\; \mathrm{WIDTH} + 2D + 2 - \mathrm{OFFSET}\bigr)
+
+cycles. The second term allows for the longest write delay, D, and counts only when OFFSET is less than WIDTH + 2D + 2. Every word is also retired once, which takes another cycle of the port, so each accept interval needs rA + T cycles of it. The head does not move while a search reads the window, so at the end of a search the bank holds the words of OFFSET + 2 RETIRE_MARGIN + T cycles, because the head can lie up to RETIRE_MARGIN cycles before the window start and the accept reaches the matcher up to RETIRE_MARGIN cycles after its stamp. One word is added for rounding. A bank keeps every hit while both of these hold:
+
+.. math::
+
+   rA + T \le A, \qquad r\,(\mathrm{OFFSET} + 2\,\mathrm{RETIRE\_MARGIN} + T) + 1 \le 512
+
+The envelope assumes that the readout takes the frames as fast as the accepts make them, that is all banks' matched words, about r(WIDTH + 1) each, plus header and trailer in at most A/3 words, since the readout sends one word every three clk_core cycles. A slower readout fills the matcher output FIFOs and stops the searches for longer. The reference model gives both bounds and the highest rate (``within_envelope``, ``sustainable_rate``), and runs the port cycle by cycle under the same rules (``bank_cycles``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accept interval A (cycles)
+     - OFFSET
+     - WIDTH
+     - Highest r (hits per cycle)
+     - T (cycles)
+     - Words at the end of a search
+     - Bound
+   * - 3 (every clk_bx cycle)
+     - 300
+     - 60
+     - 0.012
+     - 3
+     - 5
+     - port
+   * - 30
+     - 300
+     - 60
+     - 0.154
+     - 25
+     - 52
+     - port
+   * - 300
+     - 300
+     - 60
+     - 0.653
+     - 104
+     - 270
+     - port
+   * - 3,000
+     - 300
+     - 60
+     - 0.950
+     - 151
+     - 437
+     - port
+   * - 141 (47 clk_bx cycles)
+     - 900
+     - 40
+     - 0.502
+     - 70
+     - 492
+     - port
+   * - 3,000
+     - 1,023
+     - 255
+     - 0.431
+     - 153
+     - 512
+     - depth
+   * - 256 (triggerless)
+     - 256
+     - 255
+     - 0.246
+     - 193
+     - 114
+     - port, with the write wait
+
+No rate of one hit per cycle is sustained once the bank is searched, since rA + T then exceeds A. A burst at one hit per cycle is held while OFFSET + 2 RETIRE_MARGIN + 1, plus the T of every search during the burst, stays within 512 words. With OFFSET 250 and WIDTH 100 that admits one search (458 words) and not two.
+
+Above the first bound each search starts further behind its accept than the one before, and the bank holds more words at every accept until it is full. The interface document gives what the ports then show. The growth per accept is not derived here. The run record of release 1.2.1 gives the hits that the rate run's bank dropped just outside the envelope. The rate run holds a bank at half a hit per cycle with OFFSET 900 and WIDTH 40, searched every 47 clk_bx cycles (A = 141, inside the envelope) and every 46 (A = 138, outside it).
+
 matcher
 ~~~~~~~
 
@@ -105,7 +186,7 @@ The head is the oldest retained word. It is retired while its coarse time lies b
 
 A search still open when its accept's age reaches EVENT_AGE_LIMIT is abandoned, and its end marker carries the timeout flag. An accept that reaches the front of the queue already that old gets only the end marker. The aged status of a queued accept is sticky, so that an accept that waits more than 2,048 cycles during a long readout stall is not taken for a young one when its 12-bit age wraps. A search that has found its stop word and waits only for room for its end marker counts as finished, and its marker carries no timeout flag.
 
-Retirement reads the head through port B, so it retires at most one word per cycle. A bank written at one hit per cycle during a long search therefore fills and drops hits, which are counted and flagged.
+Retirement reads the head through port B, so it retires at most one word per cycle. The rate that a bank sustains while it is searched is derived under l1_buffer.
 
 trigger_unit
 ~~~~~~~~~~~~
@@ -429,6 +510,20 @@ Both pointers are cleared at most 74.85 ns after the assertion. Each hold also l
      - 150 ns
 
 The minimum of 250 ns in the interface document exceeds the longest need by 100 ns, so one figure serves each reset alone and all of them together. The clocks must run during the reset, because the derandomizer pointers are cleared only by the handshake.
+
+One reset released as the other is asserted
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When one of rst_core_n and rst_ro_n is released and the other is asserted g ns later, the AND of the two is high only for g. u_run_core takes this short release when a clk_core edge samples the AND high, and u_run_ro when a clk_ro edge does, so the two sides can disagree. With g under one clk_core period (8.32 ns) either side can take it alone. From 8.32 to 12.48 ns the clk_core side always takes it and the clk_ro side may miss it, and from 12.48 ns both take it.
+
+A side that takes the release leaves its hold two edges after the first edge that sampled it, for one cycle of its clock for each edge that sampled the AND high. It then holds again and clears its pointer again once it sees the other side hold. Nothing moves meanwhile:
+
+1. Both pointers are zero, because the earlier reset lasted at least 250 ns and so completed the clears.
+2. The clk_ro side reads only when the synchronized write pointer differs from its own, which it does not.
+3. After rst_core_n, the packer has no word to write. The clk_core logic leaves its reset at the same edge as the hold, and an accept reaches the packer three clk_bx edges later at the earliest.
+4. Before rst_core_n, the clk_core side can write only at the second edge after its hold ends, which needs g above two clk_core periods (16.63 ns). The clk_ro side then has taken the release as well, and the case is that of rst_core_n alone in mid-traffic.
+
+A release taken by one side only is therefore not seen at the ports. The derandomizer reset ends once the later reset has ended, frames are dropped and counted in FRAMES_DROPPED as for two resets with no gap, and the first half sent afterwards is the upper half of a header. No minimum time is needed between releasing one reset and asserting the other, and each reset still lasts at least 250 ns. The reference model gives the cycles for which each side leaves its hold (``one_sided_release``).
 
 Scan mode
 ~~~~~~~~~

@@ -151,7 +151,7 @@ signoff:
 	$(SIGNOFF) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco-finish || { echo "crossing ECO failed"; status=1; }; \
 	$(SIGNOFF_ECO) --record > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	for check in xcheck scan-shift measure check-floorplan antenna-strict; do \
+	for check in model-check assertion-checks assertion-check-faults bench-faults xcheck scan-shift measure check-floorplan antenna-strict; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \

@@ -58,6 +58,7 @@ counters of the case are compared, frame by frame and bank by bank, and the
 exit status is 1 on a mismatch.
 """
 
+import math
 import sys
 from dataclasses import dataclass, field
 
@@ -218,6 +219,113 @@ def search_end(accept, finish):
     """Cycle at which a bank's search for the accept ends, and whether the age limit ended it."""
     limit = accept.cycle + EVENT_AGE_LIMIT
     return min(finish, limit), finish >= limit
+
+
+# sustainable rate of one bank
+
+BANK_WORDS = 512
+
+
+def search_cycles(rate, offset, width):
+    """Cycles for which one search holds a bank's read port: the words of WIDTH + D + 2
+    coarse cycles and one cycle to return to the head, or the wait for the write side to
+    pass the window end plus D, whichever is longer."""
+    span = width + D + 2
+    return max(rate * span + 1, span + D - offset)
+
+
+def bank_peak(rate, offset, width):
+    """Most words that a bank holds at the end of a search."""
+    return rate * (offset + 2 * RETIRE_MARGIN + search_cycles(rate, offset, width)) + 1
+
+
+def within_envelope(rate, interval, offset, width):
+    """Whether a bank written at rate hits per clk_core cycle and searched every interval
+    cycles keeps every hit."""
+    return (rate * interval + search_cycles(rate, offset, width) <= interval
+            and bank_peak(rate, offset, width) <= BANK_WORDS)
+
+
+def sustainable_rate(interval, offset, width):
+    """Highest rate that within_envelope holds."""
+    low, high = 0.0, 1.0
+    if within_envelope(high, interval, offset, width):
+        return high
+    for _ in range(40):
+        middle = (low + high) / 2
+        if within_envelope(middle, interval, offset, width):
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def bank_cycles(leads, stamps, offset, width, cycles, latency=8, arrival=3):
+    """Cycle by cycle, the read port of one bank under the specification's rules: one word a
+    cycle to a retirement or a search, one more cycle when a search returns to the head.
+    leads are the hits' leading cycles, each written latency cycles later; stamps are the
+    accepts, each reaching the matcher arrival cycles after it. Gives (hits dropped, most
+    words held)."""
+    writes = {}
+    for lead in leads:
+        writes.setdefault(lead + latency, []).append(lead)
+    waiting = sorted(stamps)
+    bank = []
+    dropped = 0
+    peak = 0
+    search = None
+    cursor = 0
+    rewinding = False
+    for now in range(cycles):
+        for lead in writes.get(now, []):
+            if len(bank) >= BANK_WORDS:
+                dropped += 1
+            else:
+                bank.append(lead)
+        peak = max(peak, len(bank))
+        if search is None and waiting and now >= waiting[0] + arrival:
+            search = waiting.pop(0)
+            cursor = 0
+        if rewinding:
+            rewinding = False
+        elif search is not None:
+            start, end = search - offset, search - offset + width
+            if cursor < len(bank):
+                if cursor == 0 and bank[0] < start:
+                    bank.pop(0)
+                elif bank[cursor] > end + D:
+                    search, rewinding = None, True
+                else:
+                    cursor += 1
+            elif now - D - end > 0:
+                search, rewinding = None, True
+        elif bank and bank[0] < now - RETIRE_MARGIN - offset:
+            bank.pop(0)
+    return dropped, peak
+
+
+# one-sided release of the derandomizer reset
+
+CORE_PERIOD_NS = 8.3167
+RO_PERIOD_NS = 12.475
+
+
+def edges_within(start, length, period, phase):
+    """Rising edges at phase + k * period that fall in [start, start + length)."""
+    first = math.ceil((start - phase) / period)
+    count = 0
+    while phase + (first + count) * period < start + length:
+        count += 1
+    return count
+
+
+def one_sided_release(gap, release, core_phase=0.0, ro_phase=0.0):
+    """One reset released at time release and the other asserted gap ns later: the cycles
+    for which each side of the derandomizer leaves its hold. Either way the pointers stay
+    at zero and no word is written or read, so the ports show nothing of it."""
+    core = edges_within(release, gap, CORE_PERIOD_NS, core_phase)
+    ro = edges_within(release, gap, RO_PERIOD_NS, ro_phase)
+    return core, ro
 
 
 # capture

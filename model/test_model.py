@@ -119,7 +119,54 @@ def queued_accepts():
     return failures
 
 
-CHECKS = [case_files, timeout_band, modular_window, bank_order, stalled_search, queued_accepts]
+def bank_envelope():
+    failures = []
+    # half a hit per cycle, offset 900, width 40: the envelope lies between accepts every 46 and 47 clk_bx cycles
+    if not model.within_envelope(0.5, 141, 900, 40):
+        failures.append("every 47 clk_bx cycles lies outside the envelope")
+    if model.within_envelope(0.5, 138, 900, 40):
+        failures.append("every 46 clk_bx cycles lies inside the envelope")
+    leads = list(range(0, 10000, 2))
+    for interval, drops in ((141, False), (138, True)):
+        stamps = list(range(930, 10000, interval))
+        dropped, peak = model.bank_cycles(leads, stamps, 900, 40, 12000)
+        if bool(dropped) != drops:
+            failures.append(f"accepts every {interval} cycles: {dropped} hits dropped")
+        if not drops and peak > model.bank_peak(0.5, 900, 40):
+            failures.append(f"accepts every {interval} cycles: {peak} words held, above the bound")
+    # two hits in three cycles, offset 500, width 100
+    if not model.within_envelope(2 / 3, 402, 500, 100) or model.within_envelope(2 / 3, 393, 500, 100):
+        failures.append("two hits in three cycles: envelope not between 393 and 402 cycles")
+    # one hit per cycle holds no repeated search, and one search at offset 250, width 100 fits the depth
+    if model.sustainable_rate(3000, 300, 60) >= 1.0:
+        failures.append("one hit per cycle is sustained with searches")
+    if model.bank_peak(1.0, 250, 100) > model.BANK_WORDS:
+        failures.append("one search at one hit per cycle overflows the bank")
+    return failures
+
+
+def release_sweep():
+    failures = []
+    counts = {"core only": 0, "ro only": 0}
+    for step in range(48):
+        gap = 0.3 * step + 0.011
+        for shift in range(19):
+            release = 1.37 * shift + 0.003
+            core, ro = model.one_sided_release(gap, release)
+            if core and not ro:
+                counts["core only"] += 1
+            if ro and not core:
+                counts["ro only"] += 1
+                if gap >= model.CORE_PERIOD_NS:
+                    failures.append(f"gap {gap:.3f} ns: clk_core missed a release longer than its period")
+            if gap >= model.RO_PERIOD_NS and not (core and ro):
+                failures.append(f"gap {gap:.3f} ns: a side missed a release longer than both periods")
+    failures += [f"no gap taken by {side}" for side, count in counts.items() if count == 0]
+    return failures
+
+
+CHECKS = [case_files, timeout_band, modular_window, bank_order, stalled_search, queued_accepts, bank_envelope,
+          release_sweep]
 
 
 def main():

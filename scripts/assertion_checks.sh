@@ -1,6 +1,7 @@
 #!/bin/sh
 # the testbench's runs with the assertions of tb/*_checks.sv bound into their units, in Verilator
-# usage: assertion_checks.sh OUTDIR [REPLACED_FILE REPLACEMENT]
+# usage: [RUNS="NAME ..."] assertion_checks.sh OUTDIR [REPLACED_FILE REPLACEMENT]
+# RUNS keeps only the named runs (test=reset_release, or reset_release for short)
 set -eu
 out=$1
 mkdir -p "$out"
@@ -33,6 +34,24 @@ for model in $models; do
     [ -f "$model" ] || fail "no model $model"
 done
 
+# runs as design.json lists them, or those named in RUNS
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >"$out/runs.txt"
+[ -s "$out/runs.txt" ] || fail "design.json lists no runs"
+if [ -n "${RUNS:-}" ]; then
+    : >"$out/kept.txt"
+    for wanted in $RUNS; do
+        kept=$(wc -l <"$out/kept.txt")
+        while read -r plusargs; do
+            name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+            if [ "$name" = "$wanted" ] || [ "$name" = "test=$wanted" ]; then
+                echo "$plusargs" >>"$out/kept.txt"
+            fi
+        done <"$out/runs.txt"
+        [ "$(wc -l <"$out/kept.txt")" -gt "$kept" ] || fail "design.json lists no run $wanted"
+    done
+    mv "$out/kept.txt" "$out/runs.txt"
+fi
+
 # build
 # random initial state, as in the sign-off's runs, so that every check starts only after its first reset. The
 # bench's initial process becomes one C++ function of about 235,000 lines, which gcc took 13 minutes to compile
@@ -43,9 +62,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir "$out/obj" --top-module "$top" -o bench -Itb \
     $models $files $bench $checks >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build"; }
 
-# runs as design.json lists them
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >"$out/runs.txt"
-[ -s "$out/runs.txt" ] || fail "design.json lists no runs"
+# run
 rm -f "$out"/run.*
 started=0
 while read -r plusargs; do
@@ -79,15 +96,40 @@ while read -r plusargs; do
     [ "$verdict" = pass ] || failed=$((failed + 1))
 done <"$out/runs.txt"
 
-# every assertion must have been evaluated in some run, or its pass means nothing
+# every assertion must have been evaluated in some run, or its pass means nothing; a shortened list of runs
+# need not reach every assertion
 cat "$out"/run.*.log | sed -n 's/^ASSERTION \([a-z_]*\) checked \([0-9]*\) times in .*/\1 \2/p' >"$out/checked.txt"
 unchecked=0
 for check in $(sed -n 's/^ *\([a-z_]*\): assert .*/\1/p' $checks); do
     total=$(awk -v check=$check '$1 == check { total += $2 } END { print total + 0 }' "$out/checked.txt")
-    echo "assertion $check checked $total times"
-    [ "$total" -gt 0 ] || unchecked=$((unchecked + 1))
+    if [ "$total" -gt 0 ]; then
+        echo "assertion $check checked $total times"
+    elif [ -n "${RUNS:-}" ]; then
+        echo "assertion $check not reached by the runs kept"
+    else
+        echo "assertion $check checked 0 times"
+        unchecked=$((unchecked + 1))
+    fi
 done
 
+# The reset_release run must make releases that only one derandomizer synchronizer takes, and the count that
+# it takes from its own clock edges must be the one that the synchronizers show.
+one_sided=0
+if grep -q "^+test=reset_release\( \|$\)" "$out/runs.txt"; then
+    log="$out/run.test=reset_release.log"
+    seen=$(sed -n 's/^COVER one_sided_release clk_core_only \([0-9]*\) clk_ro_only \([0-9]*\) in .*/\1 \2/p' "$log")
+    counted=$(sed -n 's/^note: one-sided releases: clk_core only \([0-9]*\), clk_ro only \([0-9]*\), .*/\1 \2/p' "$log")
+    echo "one-sided releases in reset_release: clk_core only and clk_ro only ${seen:-not printed} by the synchronizers, ${counted:-not printed} by the bench"
+    if [ -z "$seen" ] || [ "$seen" != "$counted" ]; then
+        one_sided=1
+    elif echo "$seen" | grep -q "^0 \| 0$"; then
+        one_sided=1
+    fi
+elif [ -z "${RUNS:-}" ]; then
+    one_sided=1
+fi
+
 [ $failed -eq 0 ] || fail "$failed of $started runs failed"
+[ $one_sided -eq 0 ] || fail "reset_release made no one-sided release of each kind, or its count differs from the synchronizers'"
 [ $unchecked -eq 0 ] || fail "$unchecked assertions were never checked"
 echo "ASSERTION CHECKS PASS: $started runs"

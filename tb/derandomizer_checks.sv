@@ -6,6 +6,8 @@ module derandomizer_checks (
   input logic        scan_mode,
   input logic        hold_core,
   input logic        hold_ro,
+  input logic        run_core_first,
+  input logic        run_ro_first,
   input logic [10:0] write_pointer,
   input logic [10:0] read_pointer
 );
@@ -55,9 +57,32 @@ module derandomizer_checks (
     if (ro_reset_seen && !hold_ro) ro_armed <= 1'b1;
   end
 
+  // releases that one synchronizer took and the other missed
+  // Every reset lasts at least 250 ns, so each first stage holds 0 when both_run_n rises, and a rise of it before
+  // both_run_n falls again means that its clock sampled the release.
+  bit core_took = 1'b0;
+  bit ro_took = 1'b0;
+  int core_only_releases = 0;
+  int ro_only_releases = 0;
+
+  always @(posedge both_run_n) begin
+    core_took = 1'b0;
+    ro_took = 1'b0;
+  end
+
+  always @(posedge run_core_first) if (both_run_n) core_took = 1'b1;
+
+  always @(posedge run_ro_first) if (both_run_n) ro_took = 1'b1;
+
+  always @(negedge both_run_n) begin
+    if (core_took && !ro_took) core_only_releases++;
+    if (ro_took && !core_took) ro_only_releases++;
+  end
+
   final begin
     $display("ASSERTION write_clear checked %0d times in %m", write_clears);
     $display("ASSERTION read_clear checked %0d times in %m", read_clears);
+    $display("COVER one_sided_release clk_core_only %0d clk_ro_only %0d in %m", core_only_releases, ro_only_releases);
   end
 
 endmodule
@@ -70,6 +95,8 @@ bind derandomizer derandomizer_checks u_derandomizer_checks (
   .scan_mode(scan_mode),
   .hold_core(hold_core),
   .hold_ro(hold_ro),
+  .run_core_first(u_run_core.first_stage),
+  .run_ro_first(u_run_ro.first_stage),
   .write_pointer(write_pointer),
   .read_pointer(read_pointer)
 );

@@ -70,6 +70,8 @@ module quagga_tdc_tb;
   `include "tdc_scoreboard.svh"
   `include "tdc_control.svh"
   `include "tdc_tests.svh"
+  `include "tdc_rate.svh"
+  `include "tdc_reset_release.svh"
 
   initial begin
     initialize();

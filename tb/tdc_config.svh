@@ -59,8 +59,9 @@
   function automatic void record_registers(real from, real settled);
     int last;
     last = history_value.size() - 1;
+    // a write in progress notes its old offset when the access completes
     if (last >= 0) begin
-      note_retirement(settled + COPY_NS, retire_offset(history_value[last]));
+      if (!write_in_progress) note_retirement(settled + COPY_NS, retire_offset(history_value[last]));
       history_until[last] = settled + COPY_NS;
     end
     history_value.push_back(registers);

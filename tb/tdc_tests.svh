@@ -447,7 +447,7 @@
   function automatic void check_channel_seen(int c);
     int count;
     count = 0;
-    foreach (hits[i]) if (hits[i].channel == c && hits[i].seen > 0) count++;
+    foreach (hits[i]) if (hits[i].channel == c && hits[i].epoch == core_epoch && hits[i].seen > 0) count++;
     if (count == 0) fail($sformatf("no hit of channel %0d came out after presetn enabled it again", c));
   endfunction
 
@@ -747,34 +747,6 @@
     expect_counter("ACCEPTS", value.accepts, int'(accepts_in_epoch));
   endtask
 
-  // one group at one hit per cycle
-  // A search holds the bank's retirement for its window plus D cycles while hits keep coming, so more
-  // than one search inside the burst would overflow the bank. One window lies inside it and one after it,
-  // and the counters show that nothing else was dropped.
-  task automatic test_group_rate();
-    int start_edge;
-    int index;
-    int in_windows;
-    start_run();
-    standard_traffic(300, 600);
-    traffic_start(ALL_CHANNELS & ~group_channels(2));
-    wait_core(400);
-    first_frame();
-    set_window(250, 100);
-    #(COPY_NS);
-    start_edge = core_edge + 30;
-    plan_trigger((start_edge + 600) / 3, 1'b1, 1'b0, 1'b0);
-    plan_trigger((start_edge + 1152) / 3, 1'b1, 1'b0, 1'b0);
-    saturate_group(2, start_edge, 1000);
-    wait_accept((start_edge + 1152) / 3, index);
-    traffic_stop(ALL_CHANNELS);
-    drain(60000.0);
-    in_windows = 0;
-    foreach (hits[i]) if (hits[i].channel / 8 == 2 && hits[i].seen > 0) in_windows++;
-    if (in_windows < 190) fail($sformatf("only %0d hits of the saturated group came out in windows", in_windows));
-    check_counters(0, 0, 0, 0, 0);
-  endtask
-
   // lost trailing edge, stalled readout, full derandomizer, stamp
   task automatic test_review_cases();
     int b;
@@ -904,6 +876,9 @@
       "triggerless": begin run_limit_ns = 150000.0; end
       "orbit": begin run_limit_ns = 400000.0; end
       "gap_overflow": begin run_limit_ns = 300000.0; end
+      "reset_core_apb": begin run_limit_ns = 300000.0; end
+      "reset_release": begin run_limit_ns = 400000.0; end
+      "rate": begin run_limit_ns = 400000.0; end
       default: begin run_limit_ns = 200000.0; end
     endcase
     fork
@@ -912,15 +887,15 @@
     case (test_name)
       "workload": test_workload();
       "triggerless": test_triggerless();
-      "reset_core": test_reset_core();
+      "reset_core_apb": test_reset_core_apb();
       "reset_ro": test_reset_ro();
-      "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();
+      "reset_release": test_reset_release();
       "orbit": test_orbit();
       "overlap": test_overlap();
       "gap_overflow": test_gap_overflow();
       "ringing": test_ringing();
-      "group_rate": test_group_rate();
+      "rate": test_rate();
       "review_cases": test_review_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
