@@ -1,7 +1,7 @@
 Quagga-TDC design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across clock boundaries and corners, and the hazards of the data path. Only faults that could be shown with a failing case were kept. The first review gave rows R1 to R11. A second review of the revised plan, aimed at the L1 retirement, pairing, framing and reset rules, gave rows S1 to S5. Each fix stands in the Quagga-TDC specification or the interface document.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across clock boundaries and corners, and the hazards of the data path. Only faults that could be shown with a failing case were kept. The first review gave rows R1 to R11. A second review of the revised plan, aimed at the L1 retirement, pairing, framing and reset rules, gave rows S1 to S5. Rows W1 and W2 are the two weaknesses that release 1.2 left open and release 1.2.1 specified and tested, and row W3 is a fault of the testbench found on the way. Each fix stands in the Quagga-TDC specification or the interface document.
 
 Severity is high for a fault that loses or corrupts data without a flag, or that misses an exit criterion, and medium for one that fails a measurement or leaves too little margin.
 
@@ -42,7 +42,7 @@ Review findings
      - A reset of one side left the derandomizer inconsistent. rst_core_n alone, with 300 words queued, cleared the write pointer asynchronously, four Gray bits changed at once, and the readout could see 1,448 words and send stale ones. rst_ro_n alone made the readout send 600 words a second time.
      - high
      - Either reset starts a derandomizer reset, synchronized into both clocks, which clears both pointers and their synchronizers. The frame in progress is dropped and counted in FRAMES_DROPPED (refined by S5).
-     - reset_core run (rst_core_n alone while a frame is read out, and at 250 ns while every bank writes a hit per cycle, with a strobe and an accept in the first cycle after); reset_ro run (rst_ro_n alone during a frame, and at 250 ns after a readout stall has queued a backlog, with ro_ready from the first cycle after); reset_sweep run (each reset at 250 ns in eight phases of a derandomizer word transfer or a configuration copy, one reset within about 25 ns of the other, and all three together)
+     - reset_core_apb run, rst_core_n part (rst_core_n alone while a frame is read out, and at 250 ns while every bank writes a hit per cycle, with a strobe and an accept in the first cycle after); until release 1.2 the reset_core run; reset_ro run (rst_ro_n alone during a frame, and at 250 ns after a readout stall has queued a backlog, with ro_ready from the first cycle after); reset_sweep run (each reset at 250 ns in eight phases of a derandomizer word transfer or a configuration copy, one reset within about 25 ns of the other, and all three together)
      - Runs pass (commit fab18d0). rst_ro_n alone meets a backlog of several hundred words, but rst_core_n alone is applied only with a few words queued, never with a backlog like the 300 words of the failing case.
    * - R5
      - A dropped edge record mis-paired edges without a flag. A ringing channel filled its edge FIFO, L(14) was stored, T(14) to L(16) were dropped, and T(16) was paired with L(14) into a hit of 208 bins with the flag clear.
@@ -54,8 +54,8 @@ Review findings
      - A hit needs a leading and a trailing record, so a pairing unit that takes one record per cycle gives half a hit per cycle. A group offered one hit per cycle filled its 32 edge-FIFO entries in about 32 cycles.
      - medium
      - In each cycle the pairing unit takes one record that closes a hit and one leading-only record from another channel.
-     - group_rate run (group 2 at one hit per cycle for 1,000 cycles, one window inside the burst and one after it, with EDGES_LOST and HITS_DROPPED at zero)
-     - Run passes (commit fab18d0). The limit of this rate is given under Known weaknesses.
+     - rate run, first phase (group 2 at one hit per cycle for 1,000 cycles, one window inside the burst and one after it, with EDGES_LOST and HITS_DROPPED at zero); until release 1.2 the group_rate run
+     - Run passes (commit fab18d0, and as the rate run's first phase at 685d864). The rate that a bank sustains under repeated searches is row W1.
    * - R7
      - In the sustained workload the derandomizer never empties, so each queued word ahead of the first match adds about three core cycles at ro_valid. The latency figure then fails although the design meets the 10-cycle bound.
      - medium
@@ -114,12 +114,31 @@ Review findings
      - One domain's reset asynchronously cleared a pointer that feeds running logic in the other domain. rst_ro_n alone cleared the clk_core write pointer while the packer was running.
      - high
      - The derandomizer reset is synchronized into each clock on assertion and on release. Each side stops first and clears its pointer only once both sides have stopped. The minimum reset length is 250 ns.
-     - reset_ro run (an accept whose frame is written while rst_ro_n alone is low); reset_sweep run (rst_ro_n alone at 250 ns in eight clk_ro phases after an accept, while the packer writes the frame, then rst_core_n alone, one after the other and all three together); reset_core run
+     - reset_ro run (an accept whose frame is written while rst_ro_n alone is low); reset_sweep run (rst_ro_n alone at 250 ns in eight clk_ro phases after an accept, while the packer writes the frame, then rst_core_n alone, one after the other and all three together); reset_core_apb run
      - Runs pass (commit fab18d0).
+
+   * - W1
+     - A bank searched more than once during a burst had no stated rate. Retirement and the searches share port B one word per cycle, so at one hit per cycle the bank never shrinks and gains a word in every search cycle. With a window of offset 250 and width 100, one search brings the bank to about 450 words and a second one in the same burst overflows it, and neither document said what rate a bank holds or what the ports show above it.
+     - medium
+     - None to the design. The specification derives the envelope under l1_buffer (rA + T <= A and r(OFFSET + 2 RETIRE_MARGIN + T) + 1 <= 512, with T = max(r(WIDTH + D + 2) + 1, WIDTH + 2D + 2 - OFFSET)), and the interface document gives what the ports show above it. The model gives both bounds and runs the port cycle by cycle.
+     - rate run (group 2 at half a hit per cycle with offset 900 and width 40, searched every 47 clk_bx cycles for 6,000 cycles, just inside the envelope, and every 46 clk_bx cycles for 10,000 cycles, just outside it); model check bank_envelope; planted fault matcher_search_no_retire (make bench-faults)
+     - Run passes (commit 685d864): 36 searches inside with no hit lost, and 66 outside, over which HITS_DROPPED rose by 38, five of the dropped hits were found missing from frames, a later trailer carried bit 16, and no other counter moved. The model's port drops 0 and 36 hits in the same two bursts. The run fails on the planted fault.
+   * - W2
+     - The derandomizer samples the AND of the raw rst_core_n and rst_ro_n in u_run_core and u_run_ro. When one reset is released and the other asserted a few nanoseconds later, one synchronizer can take that short release while the other misses it, so the two sides leave and re-enter their holds at different times. The reset_sweep run made such gaps but did not check which side saw them.
+     - medium
+     - None to the design. The specification (Resets, One reset released as the other is asserted) shows that a side that takes the release alone moves no pointer and no word, so the ports show the same as for overlapping resets and no gap is needed between the two.
+     - reset_release run (gap from 0 to 13.8 ns in steps of 0.3 ns in both orders, in mid-traffic, with frames, FRAMES_DROPPED and the first trailer checked after each pair and the count of one-sided releases taken from the clock edges); bound cover in derandomizer_checks (make assertion-checks); model check release_sweep; planted fault run_core_sticky (make bench-faults)
+     - Run passes (commit 685d864) with 21 releases taken by clk_core alone and 5 by clk_ro alone, the synchronizers' cover giving the same counts. The run fails on the planted fault after a release that only clk_core took.
+   * - W3
+     - The testbench kept the old offset of every WINDOW write as possibly in force for ever, because the entry noted at the start of the write was never closed. After a run's first write of an offset of 250, every hit leading more than 250 cycles before its accept was optional, so a frame could miss it without a failure.
+     - medium
+     - The old offset is noted only when the write completes, with its end 1.6 us later.
+     - every run that writes WINDOW (reset_core_apb, reset_sweep, overlap, gap_overflow, rate, reset_release, review_cases)
+     - Fixed at 685d864, and every run passes with the fix. The rate run's windows at an offset of 900 were found complete only with it.
 
 Known weaknesses
 ----------------
 
-The group_rate run shows one group at one hit per cycle for 1,000 cycles without loss, with one search of its bank inside the burst. That rate is not sustainable when the bank is searched more than once during the burst. Retirement takes at most one word per cycle, and while a search runs it takes only the head word that the search reads first. At one hit per cycle the bank therefore never shrinks and gains a word in every search cycle. With no search it holds about OFFSET + RETIRE_MARGIN words, and a search lasts about its window width plus D cycles. With the run's window (offset 250, width 100) one search brings the bank to about 450 words, and a second one inside the burst overflows it. The specification states that a bank written at one hit per cycle during a long search drops hits, but neither it nor the interface document gives a sustainable rate, so the sustainable rate under several searches of one bank is not specified.
+The rate run checks the envelope at one point, half a hit per cycle with offset 900 and width 40, from both sides. The other rows of the specification's table rest on the derivation and the model alone. The growth of a bank per accept above the envelope is not derived. The rate run's own windows miss the hits that it drops, so four wider windows after the burst read its last 700 cycles again, and the drops before that are seen only in HITS_DROPPED.
 
-The derandomizer reset is started by the AND of the raw rst_core_n and rst_ro_n pins. If one reset is released at the moment the other is asserted, the AND can rise for a moment, and each of the two synchronizers may see or miss that short release, so the two sides can leave and re-enter their holds at different times. The 250 ns minimum applies to each reset pulse and does not cover this case. The reset_sweep run asserts one reset within about 25 ns of releasing the other, which makes such short releases, but it does not check which side saw them. A release that one synchronizer sees and the other misses is not known to occur in any run.
+The reset_release run sweeps gaps up to 13.8 ns. Longer gaps, where both sides take the release and the case is that of one reset alone in mid-traffic, are made by reset_sweep. In the order rst_ro_n first, the following rst_core_n clears the counters, so FRAMES_DROPPED is checked at the ports only in the other order. That a side leaves its hold for one cycle and moves no pointer is not seen at the ports, and only the bound assertions write_clear and read_clear check the clears. The count of one-sided releases was not seen to fail on a run that makes none.

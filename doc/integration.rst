@@ -3,7 +3,7 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-Release 1.2 is signed off: ``make signoff`` on a clean checkout of 6075b0a, with an empty build folder, built release 1.1 and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check and the hand-off check passed on the ECO's final database (run records Release 1.2 build and sign-off, and Crossing ECO). Release 1.2 is the layout of release 1.1 (6bdd386) with 15 delay cells added in the trigger unit, which widen the window between the clk_bx and clk_core pins to 0.25 ns; nothing else moved. Every figure below is from the release 1.2 build unless it names another. Release 1.1 is replaced by it, and release 1.0, the layout of 0f6a7a5, was not signed off.
+Release 1.2.1 is signed off: ``make signoff`` on a clean checkout of 685d864, with an empty build folder, built release 1.1 and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check and the hand-off check passed on the ECO's final database (run record Release 1.2.1 build and sign-off). Its layout is release 1.2's to the byte, so every figure below holds for it. It adds to the specification and the interface document the hit rate that an L1 bank sustains while it is searched (interface document, Hit rate of a bank) and the outcome of a reset released next to the other's assertion (below, Resets). Release 1.2 was signed off in the same way on 6075b0a (run records Release 1.2 build and sign-off, and Crossing ECO). Release 1.2 is the layout of release 1.1 (6bdd386) with 15 delay cells added in the trigger unit, which widen the window between the clk_bx and clk_core pins to 0.25 ns; nothing else moved. Every figure below is from the release 1.2 build unless it names another. Release 1.1 is replaced by it, and release 1.0, the layout of 0f6a7a5, was not signed off.
 
 Outline and placement
 ---------------------
@@ -259,7 +259,7 @@ All three resets are active low. Each may be asserted at any time, alone or with
 
 The resets may be released in any order. Frames flow only once both rst_core_n and rst_ro_n are released, since the derandomizer reset lasts until both have ended. A frame cut by a reset is lost whole, and the receiver discards a header that is not followed by a trailer before the next header.
 
-The derandomizer reset is started by the AND of the rst_core_n and rst_ro_n pins. One of the two must therefore not be released at the moment the other is asserted. A short high pulse of that AND could be seen by the synchronizer of one side and missed by the other, and the two sides would leave their holds at different times. Where the chip pulses the two resets separately, the second must be asserted at least 250 ns after the first was released, or before it is released.
+The derandomizer reset is started by the AND of the rst_core_n and rst_ro_n pins. When one is released and the other asserted a few nanoseconds later, the synchronizer of one side can take that short release while the other misses it. The side that takes it leaves its hold for one cycle of its clock and moves no pointer and no word, so the ports show the same as for overlapping resets, and no time is needed between releasing one and asserting the other (Quagga-TDC specification, Resets). The reset_release run of the testbench sweeps that gap from 0 to 13.8 ns in both orders.
 
 With scan_mode high the synchronizers are bypassed and the reset pins reach the registers directly, so that the tester controls every reset (see Scan and test).
 

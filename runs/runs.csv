@@ -59,3 +59,6 @@ release_1_2,6075b0a,4,routed repair (third round),0.000,0.000,0.050,0,0,,release
 release_1_2,6075b0a,4,sign-off,0.050,,0.050,0,0,954821,release 1.1 configuration: SIGNOFF PASS (30 passed; record 17 of 17 equal to release 1.1)
 release_1_2,6075b0a,4,crossing ECO,,,,,0,955053,15 delay cells; 30 nets routed again; 0 antenna violations; clk_bx to clk_core hold 0.847 0.484 0.305 ns at slow typ fast
 release_1_2,6075b0a,4,sign-off (ECO),0.050,,0.050,0,0,955053,ECO configuration: SIGNOFF PASS (30 passed); frozen 7 of 7 with 15 cells added and 36 nets rerouted; every project check and the hand-off check pass
+release_1_2_1,685d864,4,routed repair (third round),0.000,0.000,0.050,0,0,,release 1.1 rebuilt from a clean clone; 5_dplace.def and 9_final.def identical to release 1.2's
+release_1_2_1,685d864,4,sign-off,0.050,,0.050,0,0,954821,release 1.1 configuration: SIGNOFF PASS (30 passed; record 17 of 17)
+release_1_2_1,685d864,4,sign-off (ECO),0.050,,0.050,0,0,955053,ECO configuration: SIGNOFF PASS (30 passed); 9_final.def identical to release 1.2's; rate and reset_release runs pass on RTL and both netlists; every project check and the hand-off check pass

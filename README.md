@@ -4,48 +4,61 @@ Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber fron
 
 ![Final layout](runs/images/final_6075b0a.png)
 
-The picture is the final layout of release 1.2, the ECO's final database in the build of 6075b0a: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. Release 1.2 is release 1.1's layout with 15 delay cells added in the trigger unit; runs/images/crossing_cells_6075b0a.png shows them (red) beside their clk_core registers (blue). runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of release 1.1 over the floorplan, which the ECO leaves as it is. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
+The picture is the final layout of release 1.2, the ECO's final database in the build of 6075b0a, which the release 1.2.1 build of 685d864 drew again to the byte: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. Release 1.2 is release 1.1's layout with 15 delay cells added in the trigger unit; runs/images/crossing_cells_6075b0a.png shows them (red) beside their clk_core registers (blue). runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of release 1.1 over the floorplan, which the ECO leaves as it is. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
 
 ## Status
 
-The design is **signed off** as release 1.2, tagged `v1.2`. One `make signoff` on a clean clone of 6075b0a, with an empty build folder, built release 1.1, then the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (release 1.1) ended **SIGNOFF PASS** (30 checks pass, 4 not applicable) and `signoff/quagga_tdc_eco.toml` (release 1.2, with [frozen] against release 1.1) ended **SIGNOFF PASS** (30 checks pass, 4 not applicable; frozen: 15 cells added, 0 removed, resized or moved, 36 nets rerouted). Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_2.rst, runs/crossing_eco.rst). `signoff/pending` is empty. The commits after 6075b0a add only records and documents.
+The design is **signed off** as release 1.2.1. One `make signoff` on a clean clone of 685d864, with an empty build folder, built release 1.1 and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (release 1.1) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against release 1.1) each ended **SIGNOFF PASS**. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_2_1.rst). `signoff/pending` is empty. The commits after 685d864 add only records and documents.
 
-Release 1.2 widens the window between the clk_bx and clk_core pins: every clk_bx to clk_core register path now has at least 0.25 ns of hold and of setup slack at every corner (release 1.1 allowed clk_core at most 0.077 ns of lag at fast). The ECO adds delay cells at 15 capturing registers of the trigger unit and routes their 30 nets again; the RTL, the constraints, the placement of every other cell and the clock trees are those of release 1.1.
+Release 1.2.1 is release 1.2's layout: the RTL, constraints and flow are unchanged, and both final DEFs are identical to release 1.2's. It adds to the specification the hit rate that an L1 bank sustains while it is searched again and again, and what a reset released next to the other reset's assertion does. The interface document gives what the ports show in both cases, and the reference model predicts both. Two new testbench runs, rate and reset_release, check them on RTL and on both netlists, and each fails on its planted fault.
 
-Release 1.1, tagged `v1.1` on 9729736, is the layout of 6bdd386 (runs/release_1_1.rst), rebuilt to the byte by the release 1.2 run (its 9_final.def has the same checksum); `make` still builds it, and its configuration still passes. The builds before it are recorded in runs/: the build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, with the same layout to the byte; the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst); release 1.0, tagged `v1.0` on 053abd9, is the layout built from 0f6a7a5 (runs/release_1_0.rst), not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits).
+Release 1.2 widened the window between the clk_bx and clk_core pins: every clk_bx to clk_core register path has at least 0.25 ns of hold and of setup slack at every corner. Its crossing ECO adds delay cells at 15 capturing registers of the trigger unit and routes their 30 nets again, and keeps release 1.1's placement of every other cell and its clock trees.
 
-Every figure in the table is from the release 1.2 build, that is the `make signoff` run of 6075b0a, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
+Releases are named by the commit of their code, that is the commit that `make signoff` was run on, and the commit that records the run. A clone carries no tags.
+
+| Release | Code | Record | Sign-off | Run record |
+| --- | --- | --- | --- | --- |
+| 1.0 | 0f6a7a5 | 053abd9 | not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits) | runs/release_1_0.rst |
+| 1.1 | 6bdd386 | 9729736, 98063dd | SIGNOFF PASS | runs/release_1_1.rst |
+| 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
+| 1.2.1 | 685d864 | RECORD_COMMIT | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
+
+Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst).
+
+Every figure in the table is from the release 1.2.1 build, that is the `make signoff` run of 685d864, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 6075b0a |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 6075b0a |
-| Testbench runs | all pass | all, on RTL and on the final netlist | sign-off bench and gatesim, 6075b0a |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 6075b0a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 6075b0a; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), 6075b0a |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 6075b0a |
-| Final utilization | | 64.4% (955,053 um2 of cells) | sign-off placement, 6075b0a |
-| Setup, slow, func and shift | met | +0.050 ns func, +16.691 ns shift | sign-off slack, 6075b0a |
-| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 6075b0a |
-| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 6075b0a |
-| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 6075b0a |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 6075b0a |
-| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 6075b0a |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 6075b0a |
-| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 6075b0a |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 6075b0a |
-| Hold buffers | under 8% of standard-cell area | 1.00% (588 buffers, 15 of them the ECO's delay cells) | make measure, 6075b0a |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 6075b0a |
-| Floorplan rules | all | all | make check-floorplan, 6075b0a |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 6075b0a |
-| Control outputs known after reset | all | all | make xcheck, 6075b0a |
-| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 6075b0a |
-| Power, workload at typical | | 37.31 mW | sign-off power, 6075b0a |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 6075b0a |
-| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 6075b0a |
-| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 6075b0a |
-| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.847, 0.484, 0.305 ns (bunch[7] to acc_bunch[7] at slow and typical, message_ecr to event_count[1] at fast); setup 2.729, 4.819, 5.992 ns (message_toggle to event_count[15]) | make measure-crossing, 6075b0a |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 685d864 |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 685d864 |
+| Testbench runs | all pass | all 12, on RTL and on the synthesized and final netlists | sign-off bench and gatesim, 685d864 |
+| L1 bank at half a hit per cycle, searched just inside and just outside the sustainable rate | no hit lost inside; outside, drops counted and flagged, nothing else lost | inside: 36 searches, 0 dropped; outside: 66 searches, 38 dropped and counted in HITS_DROPPED, bit 16 set | rate run, sign-off bench, 685d864 |
+| One reset released as the other is asserted, gap 0 to 13.8 ns, both orders | not seen at the ports; each kind of one-sided release made | 94 pairs pass; 21 taken by clk_core alone and 5 by clk_ro alone, equal to the synchronizers' own count | reset_release run, sign-off bench and make assertion-checks, 685d864 |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 685d864 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 685d864; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), 685d864 |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 685d864 |
+| Final utilization | | 64.4% (955,053 um2 of cells) | sign-off placement, 685d864 |
+| Setup, slow, func and shift | met | +0.050 ns func, +16.691 ns shift | sign-off slack, 685d864 |
+| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 685d864 |
+| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 685d864 |
+| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 685d864 |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 685d864 |
+| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 685d864 |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 685d864 |
+| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 685d864 |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 685d864 |
+| Hold buffers | under 8% of standard-cell area | 1.00% (588 buffers, 15 of them the ECO's delay cells) | make measure, 685d864 |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 685d864 |
+| Floorplan rules | all | all | make check-floorplan, 685d864 |
+| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 685d864 |
+| Control outputs known after reset | all | all | make xcheck, 685d864 |
+| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 685d864 |
+| Power, workload at typical | | 37.31 mW | sign-off power, 685d864 |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 685d864 |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 685d864 |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 685d864 |
+| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.847, 0.484, 0.305 ns (bunch[7] to acc_bunch[7] at slow and typical, message_ecr to event_count[1] at fast); setup 2.729, 4.819, 5.992 ns (message_toggle to event_count[15]) | make measure-crossing, 685d864 |
 
 ## Tools
 
@@ -57,7 +70,7 @@ The project needs the `signoff` command installed on the machine; it is the proj
 make ci
 ```
 
-This runs the reference model's self-test, the four-state reset check and its planted fault, the testbench with the assertions bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the ECO's configuration against the lock (`signoff run signoff/quagga_tdc_eco.toml --only lock,design`), the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
+This runs the reference model's self-test, the four-state reset check and its planted fault, the testbench with the assertions and the one-sided release cover bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the bound assertions and the rate and reset_release runs on their planted faults (`make assertion-check-faults`, `make bench-faults`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the ECO's configuration against the lock (`signoff run signoff/quagga_tdc_eco.toml --only lock,design`), the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
 
 ## Sign-off
 
@@ -71,6 +84,8 @@ This rebuilds every stage whose inputs changed: release 1.1 to `build/quagga_tdc
 | --- | --- | --- |
 | scan shift through every chain, flush and a pattern, on the final netlist | all eight chains | `make scan-shift` (scripts/scan_shift.sh) |
 | no control output unknown after reset (Icarus, four-state) | none | `make xcheck` (scripts/reset_xcheck.sh) |
+| reference model's self-test, including the bank envelope and the one-sided release sweep | all pass | `make model-check` (model/test_model.py) |
+| assertions bound into matcher, derandomizer and l1_buffer on every run of the testbench, and the one-sided releases of the reset_release run counted by the synchronizers against the bench's own count | all pass, counts equal and not zero | `make assertion-checks` (scripts/assertion_checks.sh) |
 | clock insertion delay and skew, every clock, every corner, both modes | 2.7 ns, 0.6 ns | `make measure` (scripts/measure_clocks.tcl) |
 | scheduled clock pins against the skew schedule, slow and fast | within 150 ps | `make measure` (scripts/measure_schedule.tcl) |
 | hold-buffer area as a share of standard-cell area | under 8% | `make measure` (scripts/measure_hold_buffers.tcl) |
@@ -79,7 +94,7 @@ This rebuilds every stage whose inputs changed: release 1.1 to `build/quagga_tdc
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
 | slack of every clk_bx to clk_core register path, hold and setup, slow, typical and fast, one corner a session on sign-off's extraction | 0.25 ns | `make measure-crossing` (scripts/measure_crossing.tcl) |
 
-Each of these was seen to fail on a planted fault: `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. `make signoff` also runs `make crossing-window-faults`, in which the crossing measurement must fail on release 1.1 at typical and fast. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at release 1.1. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
+Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on release 1.1 at typical and fast. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at release 1.1. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
 
 ## Layout of the repository
 
