@@ -21,7 +21,7 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.0 | 0f6a7a5 | 053abd9 | not signed off (setup -0.262 ns, 10 clock pins and 24 SRAM pins over their limits) | runs/release_1_0.rst |
 | 1.1 | 6bdd386 | 9729736, 98063dd | SIGNOFF PASS | runs/release_1_1.rst |
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
-| 1.2.1 | 685d864 | RECORD_COMMIT | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
+| 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
 
 Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst).
 
