@@ -7,6 +7,8 @@ The release build was made by one ``make signoff`` on a clean clone of 685d864 w
 
 Both layouts are release 1.2's to the byte. Release 1.1's 5_dplace.def and 9_final.def have the checksums of the release 1.2 build (md5 8d5ae57d… and b9c54008…), and so has the ECO's 9_final.def (ebe3a564…). The final picture and the close view of the delay cells have the checksums of runs/images/final_6075b0a.png and crossing_cells_6075b0a.png, so no new picture is added.
 
+The commits after 685d864 add only this record and the documents. ``make finish eco-finish`` on the last of them, 9f1ce69, in the release build folder, ran no command and ended with status 0.
+
 Stages
 ------
 
