@@ -204,13 +204,28 @@ define bench_fault
 	grep -Eq "^run (test=)?$(3): fail" build/checks/faults/$(1).log
 endef
 
+# each case plants one fault in a copy of a testbench file, and the named run must fail on it. The check script
+# reads design.json, rtl/ and tb/ from its working folder, so they are copied there and the script runs inside it.
+define testbench_fault
+	rm -rf build/checks/faults/$(1)
+	mkdir -p build/checks/faults/$(1)
+	cp -r design.json rtl tb build/checks/faults/$(1)/
+	sed -f tests/cases/$(1).sed tb/$(2) > build/checks/faults/$(1)/tb/$(2)
+	test "$$(diff tb/$(2) build/checks/faults/$(1)/tb/$(2) | grep -c '^>')" -eq 1
+	cd build/checks/faults/$(1) && ! RUNS=$(3) $(CURDIR)/scripts/assertion_checks.sh . > ../$(1).log 2>&1
+	grep -Eq "^run (test=)?$(3): fail" build/checks/faults/$(1).log
+endef
+
 .PHONY: bench-faults
 bench-faults:
 	$(call bench_fault,matcher_search_no_retire,matcher.sv,rate)
 	$(call bench_fault,run_core_sticky,derandomizer.sv,reset_release)
 	grep -B4 -m1 "BENCH FAIL" build/checks/faults/run_core_sticky/run.test=reset_release.log \
 		| grep -q "clk_core took it, clk_ro missed it"
-	@echo "the rate and reset release runs failed on their planted faults, the second after a release that only clk_core took"
+	$(call testbench_fault,release_gap_integer_step,tdc_reset_release.svh,reset_release)
+	grep -m1 -E "BENCH FAIL|ASSERTION FAILED|%Error" build/checks/faults/release_gap_integer_step/run.test=reset_release.log \
+		| grep -q "ns: the sweep made no release that only one side took$$"
+	@echo "the rate and reset release runs failed on their planted faults, the second after a release that only clk_core took, and reset_release failed on a sweep whose releases no clock took alone"
 
 # sign-off groups for every landing
 SIGNOFF := signoff run signoff/quagga_tdc.toml
