@@ -114,6 +114,22 @@ measure: $(MEASURE_DB) $(filter-out placement,$(MEASURE_PARASITICS))
 	MEASURE_REPORT=$(FINAL)/reports/measure_hold_buffers.txt $(MEASURE) scripts/measure_hold_buffers.tcl || status=1; \
 	exit $$status
 
+# workload power by group and clock-network level
+# sign-off's own figures for each instance, grouped by the final database's clock tree. POWER_DB with
+# POWER_PARASITICS=placement or global_route estimates a clock-tree or globally routed database with the same
+# workload activity instead
+POWER_SIGNOFF := build/signoff/$(SIGNOFF_NAME)
+.PHONY: power-breakdown
+power-breakdown:
+	@test -s $(POWER_SIGNOFF)/power/instances.tsv || { echo "$(POWER_SIGNOFF): no sign-off power run"; exit 1; }
+	@mkdir -p $(FINAL)/reports
+	POWER_DB=$(or $(POWER_DB),$(POWER_SIGNOFF)/layout/final.odb) \
+		POWER_PARASITICS=$(or $(POWER_PARASITICS),$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef) \
+		POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+		$(if $(POWER_DB),,POWER_INSTANCES=$(POWER_SIGNOFF)/power/instances.tsv) \
+		POWER_REPORT=$(FINAL)/reports/power_breakdown.txt \
+		openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/power_breakdown.tcl
+
 # each measurement must fail on the faults that the case plants in a copy of the clock-tree database
 .PHONY: measure-faults
 measure-faults: $(BUILD)/6_cts.odb

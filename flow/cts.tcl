@@ -181,7 +181,7 @@ proc region_drivers {clock region terms feeder} {
       set sum_y [expr {$sum_y + [microns $y]}]
     }
     set name ${clock}_${region}_$kind
-    set net [place_buffer $name sg13g2_buf_16 [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] \
+    set net [place_buffer $name sg13g2_buf_8 [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] \
       $feeder]
     foreach term $sinks {
       $term disconnect
@@ -210,15 +210,19 @@ foreach clock {clk_bx clk_ro pclk} {
 
 # leaf trees
 # one tree below each region driver and each clock gate; IHP's fanout limit of 8 binds
-# clock nets too, so a leaf cluster takes 8 sinks at most
+# clock nets too, so a leaf cluster takes 8 sinks at most. A free-running sg13g2_buf_16 draws 17.4 uW at typical
+# against 4.3 uW for sg13g2_buf_4, and release 1.2.1 had 440 of them in its leaf trees (12.2 mW of 37.3 mW), so
+# clusters get sg13g2_buf_4 and the levels above sg13g2_buf_8. Dummy loads are left out, since they balanced the
+# trees with 0.5 mW of free-running cells
 set leaf_nets [lmap {name entry} $subtrees {[lindex $entry 0] getName}]
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
   lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 80 -distance_between_buffers 300 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -obstruction_aware -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter 80 -distance_between_buffers 300 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+  -obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # clock fanout
@@ -368,29 +372,47 @@ proc mean_arrival {pins clock corner} {
 }
 
 # subtree balance
-# the register drivers of every region and each clock gate are padded with buffers in front until the mean arrival
-# of the registers below them meets the latest of their clock in the first round, which stays the target. Gates
-# are padded one by one, because their trees differ by up to a level with 2 to 97 registers behind a gate. The
-# stage delay of a padding buffer is measured on the first one
+# the register drivers of every region are padded with buffers in front, and each clock gate with buffers behind
+# its output, until the mean arrival of the registers below them meets the latest of their clock in the first
+# round, which stays the target. Gates are padded one by one, because their trees differ by up to a level with 2
+# to 97 registers behind a gate. Behind the gate the padding switches only when the gate is open: in front of the
+# gates, release 1.2.1's 590 padding buffers drew 3.4 mW. The stage delay of a padding buffer is measured on the
+# first one
 set padding {}
 proc pad {name count} {
   set inst [$::block findInst $name]
-  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
-  set net [$input getNet]
   set label [string map {\\ {} [ _ ] _ . _ $ _} $name]
   set first [expr {[dict exists $::padding $name] ? [dict get $::padding $name] : 0}]
+  set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+  if {$gate} {
+    set output [$inst findITerm GCLK]
+    set loads [$output getNet]
+    $output disconnect
+    set net [odb::dbNet_create $::block ${label}_pad_net_in_$first]
+    $net setSigType CLOCK
+    $output connect $net
+  } else {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+  }
   for {set index $first} {$index < $first + $count} {incr index} {
     lassign [$inst getLocation] x y
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] ${label}_pad_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::block ${label}_pad_net_$index]
-    $net setSigType CLOCK
+    if {$gate && $index == $first + $count - 1} {
+      set net $loads
+    } else {
+      set net [odb::dbNet_create $::block ${label}_pad_net_$index]
+      $net setSigType CLOCK
+    }
     [$buffer findITerm X] connect $net
   }
-  $input disconnect
-  $input connect $net
+  if {!$gate} {
+    $input disconnect
+    $input connect $net
+  }
   dict set ::padding $name [expr {$first + $count}]
 }
 
@@ -449,10 +471,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # fine trim
-# a padding stage is 0.136 ns at slow, so the coarse balance leaves the units up to half a stage from the target
+# a padding stage is 0.13 ns at slow, so the coarse balance leaves the units up to half a stage from the target
 # (1.895 to 2.026 ns at 8b9da0f, whose read-data registers routed up to 0.160 ns late). The last padding buffer of
-# each padded unit, the one that drives it, is tried at each size, all units at once, and each unit keeps the size
-# whose mean comes nearest the target
+# each padded unit is tried at each size, all units at once, and each unit keeps the size whose mean comes nearest
+# the target
 set trials {}
 foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
   dict for {name count} $padding {
@@ -488,8 +510,8 @@ utl::info FLW 54 [format "fine trim: %d padded units; unit means %+.3f to %+.3f 
   [dict size $padding] [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
 
 # branch of an SRAM pin
-# count buffers spaced evenly from the driver of a trunk net toward the pin; the pin's earlier branch is removed
-# first, and the size of the first buffer trims the branch by less than a stage
+# count sg13g2_buf_4 spaced evenly from the driver of a trunk net toward the pin; the pin's earlier branch is
+# removed first, and the size of the first buffer trims the branch by less than a stage
 proc driver_location {net} {
   foreach term [$net getBTerms] {
     set box [[lindex [$term getBPins] 0] getBBox]
@@ -510,7 +532,7 @@ proc pin_location {term} {
 }
 
 set branches {}
-proc branch {term label net count {first_cell sg13g2_buf_8}} {
+proc branch {term label net count {first_cell sg13g2_buf_4}} {
   set block [ord::get_db_block]
   if {[dict exists $::branches $label]} {
     lassign [dict get $::branches $label] insts nets
@@ -529,7 +551,7 @@ proc branch {term label net count {first_cell sg13g2_buf_8}} {
   set insts {}
   set nets {}
   for {set index 0} {$index <= $count} {incr index} {
-    set cell [expr {$index == 0 ? $first_cell : "sg13g2_buf_8"}]
+    set cell [expr {$index == 0 ? $first_cell : "sg13g2_buf_4"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${label}_branch_$index]
     set fraction [expr {double($index) / ($count + 1)}]
     $buffer setLocation [expr {round(($x0 + ($x1 - $x0) * $fraction) * $::dbu)}] \
@@ -618,12 +640,12 @@ foreach pin $sram_pins {
     lassign [arrivals $name $clock] at_slow at_fast
     set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]
     if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $count sg13g2_buf_8 $at_slow $at_fast]
+      set best [list $miss $count sg13g2_buf_4 $at_slow $at_fast]
     }
     if {$at_slow > $target_slow} break
   }
   set count [lindex $best 1]
-  foreach cell {sg13g2_buf_4 sg13g2_buf_16} {
+  foreach cell {sg13g2_buf_2 sg13g2_buf_8} {
     branch $term $label $net $count $cell
     lassign [arrivals $name $clock] at_slow at_fast
     set miss [expr {max(abs($at_slow - $target_slow), abs($at_fast - $target_fast))}]

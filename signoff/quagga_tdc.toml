@@ -104,3 +104,8 @@ scheme = "qualified"
 from = ["u_apb.status_send"]
 reason = """96-bit counter word, held by clk_core from the request toggle until the acknowledge returns. The pclk copy \
 loads it only through u_apb.u_gate_status_copy, which the synchronized request enables."""
+
+# workload power at typical: 10% below release 1.2.1's 37.31 mW, from the clock network's share
+[[goal]]
+figure = "power_mw"
+max = 33.5
