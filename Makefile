@@ -14,9 +14,9 @@ endif
 
 export BUILD_DIR := $(BUILD)
 
-# release 1.2 is the crossing ECO on release 1.1's final database, in a folder of its own. The project checks and
-# the hand-off read the final database of $(FINAL), and the hand-off copies the parasitics of that configuration's
-# sign-off run; FINAL=$(BUILD) SIGNOFF_NAME=$(DESIGN) points them at release 1.1
+# the released layout is the crossing ECO on the flow's final database, in a folder of its own. The project checks
+# and the hand-off read the final database of $(FINAL), and the hand-off copies the parasitics of that
+# configuration's sign-off run; FINAL=$(BUILD) SIGNOFF_NAME=$(DESIGN) points them at the flow's own layout
 ECO_BUILD := build/$(DESIGN)_eco
 FINAL ?= $(ECO_BUILD)
 SIGNOFF_NAME ?= $(DESIGN)_eco
@@ -235,7 +235,7 @@ SIGNOFF_ECO := signoff run signoff/quagga_tdc_eco.toml
 function-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the crossing ECO's configuration holds the locked limits and names the design as release 1.1 does
+# the crossing ECO's configuration holds the locked limits and names the design as the flow's configuration does
 eco-config:
 	$(SIGNOFF_ECO) --only lock,design --out build/signoff/eco_config
 

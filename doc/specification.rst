@@ -326,7 +326,7 @@ Every clock has a setup uncertainty of 3% of its period and a hold uncertainty o
 Clock tree
 ~~~~~~~~~~
 
-The macro rows block Metal1 to Metal4 across the whole core width but for the two column gaps, which are the only way across them below Metal5. A tree built over the whole clock sends its branches around the macros, and its estimates do not see those detours. clk_core is therefore built from the floorplan in three levels: a trunk of placed buffers that runs along the north band and down the two gaps, a pair of region drivers in each of nine regions, and leaf trees below the region drivers and the clock gates. The stage finds the macros, gaps and channel by query, and the tree builder makes only the leaf trees. Every trunk buffer and region driver is an sg13g2_buf_16.
+The macro rows block Metal1 to Metal4 across the whole core width but for the two column gaps, which are the only way across them below Metal5. A tree built over the whole clock sends its branches around the macros, and its estimates do not see those detours. clk_core is therefore built from the floorplan in three levels: a trunk of placed buffers that runs along the north band and down the two gaps, a pair of region drivers in each of nine regions, and leaf trees below the region drivers and the clock gates. The stage finds the macros, gaps and channel by query, and the tree builder makes only the leaf trees. Every trunk buffer is an sg13g2_buf_16, since the trunk nets run up to 1,100 um down the column gaps, and every region driver an sg13g2_buf_8, since it drives the root of one leaf tree.
 
 .. list-table::
    :header-rows: 1
@@ -384,11 +384,35 @@ Each region has one driver for its flip-flops and one for its clock gates, each 
 
 Clock nets are routed on Metal2 to Metal5, and the trees are sized and estimated with the mean RC of those layers. Metal5 crosses the macro rows, and Metal1 is left to the cells. Every clock net, the trunk included, uses the default width and spacing. A rule of twice the width and spacing on the trunk was tried, and the incremental detailed routing of the routed-design repairs could not keep those nets connected.
 
-The tree builder makes one leaf tree below each region driver and each clock gate, with sink clusters of at most 8 within 80 um and sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, avoiding the macros. Every clock net that still has more than 8 loads is then split below its driver. Its loads are halved along the longer side of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre. The fanout limit is met here because a split made after routing cuts routed clock nets. The tree builder puts a leaf buffer at its tree's branch point, and where a clock gate's flip-flops lie on both sides of a macro row that point falls on the macro and the buffer was legalized to the macro's edge, up to about 770 um from its flip-flops. A buffer that drives only flip-flop or latch clock pins and stands more than 100 um from their centre is therefore moved to that centre before the balance.
+The tree builder makes one leaf tree below each region driver and each clock gate, with sink clusters of at most 8 within 80 um, avoiding the macros. A cluster is driven by an sg13g2_buf_4 and the levels above it by sg13g2_buf_8, and no dummy loads are added. The sizes follow from the load and from the power of a free-running buffer. A cluster has at most 8 flip-flop clock pins of 2.94 fF and about 150 um of wire at 0.15 fF/um, about 47 fF in all, on which an sg13g2_buf_4 gives a transition of about 65 ps at typical and 100 ps at slow, against the clock slew limit of 150 ps, which it would reach at about 0.14 pF. A level above drives at most 8 sg13g2_buf_4 inputs of 3.70 fF and up to about 600 um of wire, about 120 fF, on which an sg13g2_buf_8 gives about 75 ps at typical. On clk_core a free-running buffer draws, at typical with its own output switching, the internal power of the table below, and every femtofarad that switches each cycle costs 0.173 uW more. An sg13g2_buf_16 in each cluster, as in release 1.2.1, drew 12.2 mW in the 440 free-running leaf buffers of clk_core, and the tree builder's dummy loads 0.5 mW (runs/clock_power.rst).
 
-The units are balanced at the slow corner on placement estimates. A unit is the flip-flop driver of a region or a clock gate, and its arrival is the mean over the flip-flops below it. Clock gates are units of their own because their trees differ by up to a level, with 2 to 97 flip-flops behind a gate. Each unit is padded with sg13g2_buf_4 in front until its mean meets the latest unit mean of its clock, taken in the first round and kept as the target. A padding stage is about 0.14 ns at slow, so the coarse balance leaves a unit up to half a stage from the target. The last padding buffer of each padded unit, the one that drives it, is therefore tried at every size from sg13g2_buf_1 to sg13g2_buf_16, and each unit keeps the size whose mean comes nearest the target.
+.. list-table::
+   :header-rows: 1
 
-The SRAM clock pins of the skew schedule are taken off their clock nets before the trees are built and branched after the balance, so that they skip the region and leaf levels and arrive early. A clk_core pin is branched from the macro driver of the nearer gap, and a pin of the middle column from the gap on its side of the core's centre line. The branch is a chain of sg13g2_buf_8 spaced evenly from the driver toward the pin. Its length (1 to 16 buffers) and the size of its first buffer (sg13g2_buf_4, sg13g2_buf_8 or sg13g2_buf_16) are those that miss the pin's slow and fast figures least, counted from the mean flip-flop arrival of the clock. The clk_ro tree is too shallow for an early pin, so its flip-flop driver is first padded until the mean of its flip-flops lies at least the planned offset plus 0.1 ns after the arrival of a pin branched from the clk_ro pin through a single buffer. The two clk_ro SRAM pins are then branched from the clk_ro pin in the same way. The matcher registers of the schedule are planned at nominal latency and take part in the balance like any other.
+   * - Buffer
+     - Input capacitance (fF)
+     - Internal power, free-running on clk_core (uW)
+   * - sg13g2_buf_1
+     - 2.26
+     - 1.40
+   * - sg13g2_buf_2
+     - 2.62
+     - 2.35
+   * - sg13g2_buf_4
+     - 3.70
+     - 4.33
+   * - sg13g2_buf_8
+     - 8.57
+     - 8.75
+   * - sg13g2_buf_16
+     - 17.05
+     - 17.44
+
+ Every clock net that still has more than 8 loads is then split below its driver. Its loads are halved along the longer side of their spread until each part has 8 or fewer, and each part gets a buffer of the driver's size at its centre. The fanout limit is met here because a split made after routing cuts routed clock nets. The tree builder puts a leaf buffer at its tree's branch point, and where a clock gate's flip-flops lie on both sides of a macro row that point falls on the macro and the buffer was legalized to the macro's edge, up to about 770 um from its flip-flops. A buffer that drives only flip-flop or latch clock pins and stands more than 100 um from their centre is therefore moved to that centre before the balance.
+
+The units are balanced at the slow corner on placement estimates. A unit is the flip-flop driver of a region or a clock gate, and its arrival is the mean over the flip-flops below it. Clock gates are units of their own because their trees differ by up to a level, with 2 to 97 flip-flops behind a gate. Each unit is padded with sg13g2_buf_4 until its mean meets the latest unit mean of its clock, taken in the first round and kept as the target. A region's flip-flop driver is padded in front, and a clock gate behind its output, so that a gate's padding switches only while the gate is open. In front of the gates, release 1.2.1's 590 padding buffers drew 3.4 mW. A gate's own clock input is then earlier than its flip-flops by its padding, up to about 0.6 ns at slow, which the enable paths into the gates give up from their setup slack. A padding stage is about 0.13 ns at slow, so the coarse balance leaves a unit up to half a stage from the target. The last padding buffer of each padded unit, the one that drives it, is therefore tried at every size from sg13g2_buf_1 to sg13g2_buf_16, and each unit keeps the size whose mean comes nearest the target.
+
+The SRAM clock pins of the skew schedule are taken off their clock nets before the trees are built and branched after the balance, so that they skip the region and leaf levels and arrive early. A clk_core pin is branched from the macro driver of the nearer gap, and a pin of the middle column from the gap on its side of the core's centre line. The branch is a chain of sg13g2_buf_4 spaced evenly from the driver toward the pin, each driving one buffer or the macro pin. Its length (1 to 16 buffers) and the size of its first buffer (sg13g2_buf_2, sg13g2_buf_4 or sg13g2_buf_8) are those that miss the pin's slow and fast figures least, counted from the mean flip-flop arrival of the clock. The clk_ro tree is too shallow for an early pin, so its flip-flop driver is first padded until the mean of its flip-flops lies at least the planned offset plus 0.1 ns after the arrival of a pin branched from the clk_ro pin through a single buffer. The two clk_ro SRAM pins are then branched from the clk_ro pin in the same way. The matcher registers of the schedule are planned at nominal latency and take part in the balance like any other.
 
 Last, the clk_bx tree is delayed with sg13g2_buf_8 on its pin net until the mean arrival of its flip-flops meets the mean of clk_core at slow. The trigger message registers launch into clk_core at the same edge, so equal means leave that boundary with few hold buffers.
 

@@ -1,7 +1,7 @@
 # clk_bx to clk_core crossing ECO
 # delay cells at the data pins of the clk_core registers that clk_bx paths reach with less hold slack than the
-# clock window, on release 1.1's final database and its own extraction. The finishing stage then fills, writes and
-# extracts the ECO's database as it does release 1.1's
+# clock window, on the flow's final database and its own extraction. The finishing stage then fills, writes and
+# extracts the ECO's database as it does the flow's
 .PHONY: eco-crossing eco-finish
 eco-crossing: $(ECO_BUILD)/8_eco.odb
 eco-finish: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/reports/crossing_cells.png
@@ -17,8 +17,8 @@ $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/stamps/crossing
 
 $(eval $(call finish_stage,$(ECO_BUILD)))
 
-# the crossing measurement must fail on release 1.1 at typical and fast, where its clk_bx to clk_core hold slack
-# on sign-off's extraction of that release is under the window
+# the crossing measurement must fail on the flow's layout before the ECO at typical and fast, where its clk_bx to
+# clk_core hold slack on sign-off's extraction of that layout is under the window
 RELEASE_PARASITICS := build/signoff/$(DESIGN)/parasitics
 WINDOW_FAULT := $(BUILD)/crossing_window_fault
 
@@ -29,7 +29,7 @@ crossing-window-faults: $(BUILD)/9_final.odb scripts/measure_crossing.tcl script
 	for corner in $(HANDOFF_CORNERS); do \
 		spef=$(RELEASE_PARASITICS)/$$(case $$corner in slow) echo $(KIT_CORNER_slow);; typ) echo $(KIT_CORNER_typ);; \
 			fast) echo $(KIT_CORNER_fast);; esac).spef; \
-		test -s $$spef || { echo "$$spef: no extraction from sign-off of release 1.1"; exit 1; }; \
+		test -s $$spef || { echo "$$spef: no extraction from sign-off of the flow's layout"; exit 1; }; \
 		MEASURE_CORNER=$$corner MEASURE_DB=$(BUILD)/9_final.odb MEASURE_PARASITICS=$$spef \
 			MEASURE_REPORT=$(WINDOW_FAULT)/measure_crossing.txt openroad -no_init -exit -threads $(THREADS) \
 			scripts/measure_crossing.tcl > $(WINDOW_FAULT)/measure_$$corner.log 2>&1; \
@@ -42,7 +42,7 @@ crossing-window-faults: $(BUILD)/9_final.odb scripts/measure_crossing.tcl script
 	grep -q "^miss: fast: hold clk_bx to clk_core slack 0.[01][0-9]* ns is under the 0.250 ns window" \
 		$(WINDOW_FAULT)/measure_fast.log
 	grep -q "^CROSSING MEASUREMENT FAILED" $(WINDOW_FAULT)/measure_fast.log
-	@echo "crossing-window-faults: the measurement failed on release 1.1 at typical and fast, as it must"
+	@echo "crossing-window-faults: the measurement failed on the flow's layout at typical and fast, as it must"
 
 # close view of the delay cells and their registers
 .PHONY: crossing-image

@@ -35,10 +35,12 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 # that the one before made, which detour more than its estimates allow: at 51f9159 the first round's repair
 # estimated -0.04 ns and its rerouted nets gave -0.773 ns, which the next round's estimate brought to -0.068 ns
 # with 6 resized cells, and its rerouted nets left -0.058 ns on two endpoints (sign-off's figure too). Three
-# rounds run
+# rounds repair. A fourth gives the next size to clock buffers whose clock pins see too much slew, and mends the
+# remaining setup misses with a delayed clock at the capturing register, not on the data path
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
-ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py scripts/clock_arrival.tcl flow/skew_schedule.txt \
+	constraints/func.sdc
 
 # the clock ECO first brings the scheduled pins to their plan on the routed clock nets, so that the repair
 # rounds see the clocks that sign-off will
@@ -64,15 +66,23 @@ $(BUILD)/8_eco2.odb: $(BUILD)/stamps/eco2
 	ECO_STEP=extract ECO_FROM=8_eco1 ECO_TO=8_eco2 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2_extract.log
 	ECO_STEP=repair ECO_FROM=8_eco1 ECO_TO=8_eco2 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco2.log
 
-$(BUILD)/stamps/eco: $(BUILD)/8_eco2.odb $(ECO_INPUTS) FORCE
+$(BUILD)/stamps/eco3: $(BUILD)/8_eco2.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/8_eco3.odb: $(BUILD)/stamps/eco3
+	ECO_STEP=extract ECO_FROM=8_eco2 ECO_TO=8_eco3 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco3_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco2 ECO_TO=8_eco3 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco3.log
+
+$(BUILD)/stamps/eco: $(BUILD)/8_eco3.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
-	ECO_STEP=extract ECO_FROM=8_eco2 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
-	ECO_STEP=repair ECO_FROM=8_eco2 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	ECO_STEP=extract ECO_FROM=8_eco3 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco3 ECO_TO=8_eco ECO_CLOCK_SLEW=0.18 ECO_USEFUL_SKEW=0.1 $(BACKEND) flow/eco.tcl 2>&1 \
+		| tee $(BUILD)/logs/8_eco.log
 
 # fill, final database, DEF, netlist, parasitics and GDS
-# the same steps finish release 1.1 in $(BUILD) and the crossing ECO in $(ECO_BUILD), each from the 8_eco.odb of
+# the same steps finish the flow's layout in $(BUILD) and the crossing ECO in $(ECO_BUILD), each from the 8_eco.odb of
 # its own folder
 define finish_stage
 $(1)/stamps/finish: $(1)/8_eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py constraints/func.sdc FORCE
@@ -153,12 +163,12 @@ power-sources: $(FINAL)/9_final.odb
 	git diff --exit-code signoff/power_sources.toml
 
 # whole sign-off
-# every stage is rebuilt as its inputs' content requires: release 1.1 and then the crossing ECO on its final
+# every stage is rebuilt as its inputs' content requires: the flow's layout and then the crossing ECO on its final
 # database. The sign-off command judges both configurations, every project check runs on the ECO's final database
 # and the hand-off views are written from it; all of them run even when one fails, and the target fails if any did.
-# The command's run on release 1.1 goes alongside the ECO, and its run on the ECO alongside the project checks. The
+# The command's run on the flow's layout goes alongside the ECO, and its run on the ECO alongside the project checks. The
 # hand-off comes after the command's run on the ECO, since it copies the parasitics that the command extracts.
-# That run writes its main figures into runs/signoff.csv (--record); release 1.1 is held to its committed row
+# That run writes its main figures into runs/signoff.csv (--record); the flow's layout is held to its committed row
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish

@@ -159,11 +159,114 @@ foreach inst [$block getInsts] {
   utl::info FLW 72 "[$inst getName] drove $count clock loads; $twins twins take a share each"
 }
 
+# clock pin slew
+# the last rounds give each clock buffer whose register or gate clock pins see more than ECO_CLOCK_SLEW at slow
+# the next size up; 0.18 ns at slow is about 135 ps at typical, against the limit of 150 ps. A gated tree's
+# sg13g2_buf_8 with its cluster spread along a macro edge gave 163 ps at typical in the build of 43f4c4f
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set upsized {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1 || [dict exists $upsized $inst]} continue
+      dict set upsized $inst [lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  dict for {inst cell} $upsized {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    utl::info FLW 123 "[$inst getName]: $cell for the slew at its clock pins"
+  }
+}
+
 # slew, capacitance and fanout, then setup and hold
 set fixed [fixed_masters]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+if {![info exists ::env(ECO_USEFUL_SKEW)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# useful skew
+# in the last round the setup misses are mended at the capturing register's clock pin instead of on the data
+# path, and the round makes no data-path repair: in the build of 43f4c4f each round's repair came back from the
+# router up to 0.13 ns worse than its estimate (-0.141, -0.028, -0.133 ns over three rounds), on 7.4 ns paths
+# between regions whose trees differ by up to 0.24 ns. A buffer between the pin and its leaf net delays the
+# capture of every register under ECO_USEFUL_SKEW of setup slack; it stays only where the register's hold at
+# every corner and the setup of the paths that it launches keep 0.05 ns
+if {[info exists ::env(ECO_USEFUL_SKEW)]} {
+  source scripts/clock_arrival.tcl
+  set goal $::env(ECO_USEFUL_SKEW)
+  set skew_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+  set schedule [read_schedule flow/skew_schedule.txt]
+  proc worst_slack {args} {
+    set worst 1e9
+    foreach path [find_timing_paths {*}$args] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+  proc skew_margins {register} {
+    set data [sta::find_pin $register/D]
+    set hold 1e9
+    foreach corner {slow typ fast} {
+      set hold [expr {min($hold, [worst_slack -to $data -path_delay min -corner $corner])}]
+    }
+    return [list [worst_slack -to $data -path_delay max -corner slow] $hold \
+      [worst_slack -from [sta::find_pin $register/CLK] -path_delay max -corner slow -group_path_count 20]]
+  }
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $goal] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {![string match */D $pin]} continue
+    dict set endpoints [file dirname $pin] [get_property $path slack]
+  }
+  set index 0
+  dict for {register slack} $endpoints {
+    if {[llength [schedule_row $schedule $register/CLK]]} continue
+    set inst [[sta::sta_to_db_pin [sta::find_pin $register/D]] getInst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    lassign [skew_margins $register] setup hold launch
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_cells 0]] useful_skew_$index]
+    set cell_net [odb::dbNet_create $block useful_skew_net_$index]
+    $cell_net setSigType CLOCK
+    $clock_pin disconnect
+    [$cell findITerm A] connect $leaf
+    [$cell findITerm X] connect $cell_net
+    $clock_pin connect $cell_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set kept ""
+    foreach master $skew_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      lassign [skew_margins $register] new_setup new_hold new_launch
+      if {$new_hold < 0.05 || $new_launch < 0.05} break
+      set kept $master
+      if {$new_setup >= $goal} break
+    }
+    if {$kept eq ""} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+      utl::warn FLW 126 [format "%s: setup %.3f ns at slow, no clock delay keeps its hold (%.3f) and launch (%.3f)" \
+        $register $setup $hold $launch]
+      continue
+    }
+    $cell swapMaster [[ord::get_db] findMaster $kept]
+    lassign [skew_margins $register] new_setup new_hold new_launch
+    utl::info FLW 125 [format "%s: %s delays its clock; setup %.3f -> %.3f, hold %.3f -> %.3f, launch %.3f -> %.3f ns" \
+      $register $kept $setup $new_setup $hold $new_hold $launch $new_launch]
+    incr index
+  }
+  utl::info FLW 127 "$index registers take a delayed clock for setup"
+}
 restore_fixed_masters $fixed
 
 # legalization of the new and resized cells

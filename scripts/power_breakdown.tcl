@@ -95,13 +95,18 @@ foreach clock {clk_core clk_bx clk_ro pclk} {
 # activity of the clock network
 # every buffer's input takes the activity of the pin that drives its net, from the clock port down, whatever the
 # workload named it: a name may have moved to another place in the tree. A gate's output keeps the workload's
-# activity, which its enable sets
-proc set_like {pin source {invert 0}} {
-  lassign [get_property $source activity] density duty
-  if {$invert} {
-    set duty [expr {1.0 - $duty}]
+# activity, which its enable sets. Activities are worked out first and set together, since the timer propagates
+# them again after every change
+set activity {}
+proc activity_of {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::activity $name]} {
+    return [dict get $::activity $name]
   }
-  sta::set_power_pin_activity $pin $density $duty
+  if {[annotated $pin]} {
+    return [lrange [get_property $pin activity] 0 1]
+  }
+  return ""
 }
 proc driver_pin {net} {
   foreach term [$net getBTerms] {
@@ -114,6 +119,19 @@ proc driver_pin {net} {
   }
   return ""
 }
+proc pass_on {in_pin out_pin source invert keep} {
+  set value [activity_of $source]
+  if {$value eq ""} {
+    return 0
+  }
+  dict set ::activity [get_full_name $in_pin] $value
+  if {$keep && [annotated $out_pin]} {
+    return 1
+  }
+  lassign $value density duty
+  dict set ::activity [get_full_name $out_pin] [list $density [expr {$invert ? 1.0 - $duty : $duty}]]
+  return 1
+}
 set propagated 0
 foreach entry $order {
   lassign $entry inst master
@@ -121,15 +139,10 @@ foreach entry $order {
   set input [expr {$gate ? "CLK" : "A"}]
   set output [expr {$gate ? "GCLK" : ([string match *inv* $master] ? "Y" : "X")}]
   set name [string map {\\ {}} [$inst getName]]
-  set in_pin [sta::find_pin $name/$input]
-  set out_pin [sta::find_pin $name/$output]
   set source [driver_pin [[$inst findITerm $input] getNet]]
-  if {$source eq "" || ![annotated $source]} continue
-  set_like $in_pin $source
-  if {!$gate || ![annotated $out_pin]} {
-    set_like $out_pin $in_pin [string match *inv* $master]
-  }
-  incr propagated
+  if {$source eq ""} continue
+  incr propagated [pass_on [sta::find_pin $name/$input] [sta::find_pin $name/$output] $source \
+    [string match *inv* $master] $gate]
 }
 
 # activity of new data buffers
@@ -139,23 +152,25 @@ for {set pass 0} {$pass < 64} {incr pass} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master]} continue
-    set output [expr {[string match *inv* $master] ? "Y" : "X"}]
     set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $network $name]} continue
+    set output [expr {[string match *inv* $master] ? "Y" : "X"}]
     set in_pin [sta::find_pin $name/A]
     set out_pin [sta::find_pin $name/$output]
-    if {$in_pin eq "NULL" || $out_pin eq "NULL" || [annotated $out_pin]} continue
-    if {![annotated $in_pin]} {
-      set net [[$inst findITerm A] getNet]
-      if {$net eq "NULL"} continue
-      set source [driver_pin $net]
-      if {$source eq "" || ![annotated $source]} continue
-      set_like $in_pin $source
+    if {$in_pin eq "NULL" || $out_pin eq "NULL" || [activity_of $out_pin] ne ""} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} continue
+    set source [driver_pin $net]
+    if {$source eq ""} continue
+    if {[pass_on $in_pin $out_pin $source [string match *inv* $master] 0]} {
+      incr changed
+      incr propagated
     }
-    set_like $out_pin $in_pin [string match *inv* $master]
-    incr changed
-    incr propagated
   }
   if {!$changed} break
+}
+dict for {name value} $activity {
+  sta::set_power_pin_activity [sta::find_pin $name] {*}$value
 }
 set missing 0
 foreach pin [get_pins -hierarchical *] {

@@ -1,4 +1,4 @@
-# the crossing ECO on the release 1.1 database, with the same limits; the power grid is unchanged, and so are its
+# the crossing ECO on the flow's final database, with the same limits; the power grid is unchanged, and so are its
 # feed points
 include = ["signoff/quagga_tdc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
