@@ -753,7 +753,9 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
      - 8.0%
      - the limit is under 8%
 
-The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs. On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells).
+The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs.
+
+Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no data-path repair. It gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells).
 
 Floorplan
 ---------
@@ -876,7 +878,7 @@ Signals are routed on Metal1 to TopMetal1, and clock nets on Metal2 to Metal5 (s
 Antennas
 ~~~~~~~~
 
-The SRAM abstract has no antenna values, so before global routing every SRAM input and every gate that an SRAM output drives gets an sg13g2_antennanp beside it. Global routing then repairs antennas in up to five iterations, and every later step that routes wires again (detailed routing, the clock ECO and the three routed repair rounds) follows with up to three rounds of diode insertion and detailed routing until check_antennas finds none. A diode that the repair places across the edge of a clock lane, for a gate beside the gap, is moved just outside the lane and legalized with every other cell locked, before the router connects it. Besides sign-off's antenna check, which runs the kit's deck, a project check runs a copy of that deck on the final GDS in which a diode protects a gate only where the metal being judged, or a lower one, joins them.
+The SRAM abstract has no antenna values, so before global routing every SRAM input and every gate that an SRAM output drives gets an sg13g2_antennanp beside it. Global routing then repairs antennas in up to five iterations, and every later step that routes wires again (detailed routing, the clock ECO and the four routed repair rounds) follows with up to three rounds of diode insertion and detailed routing until check_antennas finds none. A diode that the repair places across the edge of a clock lane, for a gate beside the gap, is moved just outside the lane and legalized with every other cell locked, before the router connects it. Besides sign-off's antenna check, which runs the kit's deck, a project check runs a copy of that deck on the final GDS in which a diode protects a gate only where the metal being judged, or a lower one, joins them.
 
 Power grid
 ~~~~~~~~~~

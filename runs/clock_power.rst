@@ -136,3 +136,42 @@ The changed tree stage (43f4c4f) was run on release 1.2.1's placed database, whi
      - 0.375 ns
 
 The estimate sits 0.26 mW under sign-off's figure for release 1.2.1, mostly in the combinational logic that the routed repairs add later. The leaf trees saved 5.7 mW against the planned 5.5, the gate padding 3.7 against 3.4. The shorter trees leave a smaller target for the balance, so there are fewer padding stages (456 against 679) and shorter SRAM branches. Skew at slow rose from 0.241 to 0.375 ns (limit 0.6), because the trees no longer have dummy loads and the sg13g2_buf_4 clusters spread more with their load. Every change of the plan therefore went into the next full run, the release build of 43f4c4f.
+
+Routed build of 43f4c4f
+-----------------------
+
+One ``make signoff`` on a clean clone of 43f4c4f ran from 20:16 to 22:37. The flow reached its final database at 21:28, with no global-route overflow and no router violation. Sign-off measured the workload power at 26.111 mW, the clock network at 9.09 mW, and met the power goal, but both configurations failed::
+
+   FAIL  slack        38 of 39 items passed, 126 s
+           fail setup/func/slow_1p08V_125C: -0.14114 ns (at least 0), gen_channel[18].u_capture.read_pointer[0]$_DFFE_PN0P_/Q to gen_group[2].u_pairing.close_code[1]$_DFF_PN0_/D; 14 of 17700 endpoints miss, by 0.5493 ns in all
+   FAIL  clocks       26 of 28 items passed, 336 s
+           fail slew/func/typ_1p20V_25C: 163.07 ps (at most 150), gen_group[0].u_matcher.gen_queue[5].entry_age_base[0]$_DFF_PN0_/CLK; 2 of 8577 pins over
+   FAIL  record       13 of 17 items passed, 0 s
+           fail power_mw: 26.111, recorded as 37.309 (within 0.746)
+
+The record failed as it must, since runs/signoff.csv still held release 1.2.1's figures. Every other check passed, DRC and LVS included, and so did every project check, the crossing measurement and the hand-off check.
+
+The setup misses are 7.4 ns paths from the channel capture registers into the pairing registers of group 2, launched at 2.053 ns and captured at 1.888 ns at slow. The clk_core skew at slow had grown from 0.330 to 0.439 ns on the routed trees (limit 0.6), because the sg13g2_buf_4 clusters and the missing dummy loads spread the leaves of a region more. The three repair rounds ended at -0.559, -0.098 and -0.141 ns: each round's repair met its estimate, and its rerouted nets came back worse. The two slow clock pins hang on one sg13g2_buf_8 of a gated tree whose cluster runs along a macro edge (0.185 pF).
+
+Further rounds on the routed database of that build, each in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS at slow, flow's extraction
+     - Result
+   * - data-path repair with a setup margin of 0.15 ns
+     - -0.028 ns
+     - the repair reached +0.075 ns by its estimate; a new path (queue_following to current_wrap) missed after rerouting
+   * - a second such round
+     - -0.133 ns
+     - the repair on that path came back 0.1 ns worse from the router
+   * - clock slew repair, data-path slew repair and useful skew on registers under 0.05 ns
+     - -0.028 ns (sign-off the same)
+     - 22 registers delayed, four clock buffers upsized; clocks and the power goal passed (26.241 mW); queue_following to current_wrap missed again after the slew repair's rerouting
+   * - clock slew repair and useful skew on registers under 0.1 ns, no data-path repair
+     - 0.000 ns, hold +0.016 ns
+     - 32 registers delayed, 54 nets routed again
+
+The last form became the fourth repair round of e075c21. It gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow the next size up (four buffers, all to sg13g2_buf_16), and puts a buffer in front of the clock pin of every register with less than 0.1 ns of setup slack, as long as the hold of that register's D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The test leaves out the register's scan input (SCD), whose hold the delay shortens as well. The delay is sg13g2_buf_4 (about 0.12 ns at slow) or, where that is not enough, sg13g2_buf_2, sg13g2_buf_1 or sg13g2_dlygate4sd1_1. The skew at slow rose to 0.480 ns, because a delayed register (gen_group[2].u_pairing.close_pending_time[10]) became the latest sink. The routed figures of the release build are in the run record Release 1.3 build and sign-off.

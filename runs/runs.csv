@@ -62,3 +62,10 @@ release_1_2,6075b0a,4,sign-off (ECO),0.050,,0.050,0,0,955053,ECO configuration: 
 release_1_2_1,685d864,4,routed repair (third round),0.000,0.000,0.050,0,0,,release 1.1 rebuilt from a clean clone; 5_dplace.def and 9_final.def identical to release 1.2's
 release_1_2_1,685d864,4,sign-off,0.050,,0.050,0,0,954821,release 1.1 configuration: SIGNOFF PASS (30 passed; record 17 of 17)
 release_1_2_1,685d864,4,sign-off (ECO),0.050,,0.050,0,0,955053,ECO configuration: SIGNOFF PASS (30 passed); 9_final.def identical to release 1.2's; rate and reset_release runs pass on RTL and both netlists; every project check and the hand-off check pass
+clock_power_cts,43f4c4f,4,clock tree,0.131,0.000,,,,,estimate on release 1.2.1's placement: workload power 25.90 mW against 37.05 mW (placement parasitics); 403 hold buffers; clk_core skew 0.375 ns at slow
+clock_power_1,43f4c4f,4,global route,-0.109,-0.109,0.024,0,,,clk_core leaf clusters sg13g2_buf_4; gate padding behind the gates; no dummy loads
+clock_power_1,43f4c4f,4,routed repair (third round),-0.141,-0.549,0.051,0,0,,rounds gave -0.559 -0.098 -0.141 ns
+clock_power_1,43f4c4f,4,sign-off,-0.141,,0.051,0,0,898678,SIGNOFF FAIL: setup -0.141 ns (14 endpoints); clock pin slew 163 ps at typical (2 pins); record; power 26.111 mW; every project check and the hand-off check pass
+clock_power_rounds,43f4c4f,4,fourth and fifth repair rounds (setup margin 0.15),-0.133,-0.133,0.051,0,,,on the build of 43f4c4f: -0.028 ns after the fourth round and -0.133 ns after the fifth
+clock_power_skew_a,43f4c4f,4,useful-skew round with data-path slew repair (goal 0.05),-0.028,-0.028,0.016,0,,899180,22 delayed registers; 4 clock buffers upsized; sign-off subset: setup -0.028 ns; clocks pass; power 26.241 mW
+clock_power_skew_b,43f4c4f,4,useful-skew round without data-path repair (goal 0.1),0.000,0.000,0.016,0,,,32 delayed registers; 4 clock buffers upsized; 54 nets routed again; clk_core skew 0.480 ns at slow

@@ -78,7 +78,7 @@ This runs the reference model's self-test, the four-state reset check and its pl
 make signoff
 ```
 
-This rebuilds every stage whose inputs changed: release 1.1 to `build/quagga_tdc/9_final.odb` and `9_final.gds`, then the crossing ECO on that database (`make eco-finish`, eco/crossing.mk) to `build/quagga_tdc_eco/9_final.odb` and `9_final.gds`. It runs the whole sign-off command on both configurations, `signoff/quagga_tdc.toml` (release 1.1) and `signoff/quagga_tdc_eco.toml` (release 1.2, the same limits with a [frozen] table against release 1.1), and the project's own checks on the ECO's final database, which cover what the command does not measure:
+This rebuilds every stage whose inputs changed: the flow's layout to `build/quagga_tdc/9_final.odb` and `9_final.gds`, then the crossing ECO on that database (`make eco-finish`, eco/crossing.mk) to `build/quagga_tdc_eco/9_final.odb` and `9_final.gds`, which is the released layout. It runs the whole sign-off command on both configurations, `signoff/quagga_tdc.toml` (the flow's layout, held to its row of runs/signoff.csv) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, the same limits with a [frozen] table against the flow's layout), and the project's own checks on the ECO's final database, which cover what the command does not measure:
 
 | Check | Target | Script |
 | --- | --- | --- |
@@ -94,7 +94,7 @@ This rebuilds every stage whose inputs changed: release 1.1 to `build/quagga_tdc
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
 | slack of every clk_bx to clk_core register path, hold and setup, slow, typical and fast, one corner a session on sign-off's extraction | 0.25 ns | `make measure-crossing` (scripts/measure_crossing.tcl) |
 
-Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on release 1.1 at typical and fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at release 1.1. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
+Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on the flow's layout before the ECO at typical and fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at the flow's layout. `make power-breakdown` sums the sign-off power run's figure for every instance by group and by clock-network level into reports/power_breakdown.txt, and with `POWER_DB=` and `POWER_PARASITICS=placement` or `global_route` estimates a clock-tree or globally routed database with the same workload activity. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
 
 ## Layout of the repository
 
@@ -107,9 +107,9 @@ Each of these but the model's self-test was seen to fail on a planted fault: `ma
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | synthesis configuration, the OpenROAD stages and the skew schedule |
 | scripts/ | the project's own checks |
-| eco/ | the crossing ECO of release 1.2: its script, make rules and close-up picture |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, locked limits, feed points, pending list |
+| eco/ | the crossing ECO: its script, make rules and close-up picture |
+| signoff/ | sign-off configurations of the flow's layout and of the crossing ECO, locked limits, feed points, pending list |
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
 
-The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, then three rounds of repair with extracted parasitics), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to release 1.1's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
+The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, three rounds of repair with extracted parasitics, and a fourth that sizes up clock buffers with slow clock pins and delays the clock of the registers with the least setup slack), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to the flow's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
