@@ -79,13 +79,13 @@ Review findings
      - medium
      - The skew schedule gives each pin's offset at the slow and at the fast corner, and hold budgets use the fast figure.
      - scheduled-arrival script at both corners on the routed design
-     - Passes on the routed design of 6bdd386, the release 1.1 build, whose one ``make signoff`` from a clean checkout ended SIGNOFF PASS: every scheduled pin lies within 150 ps of its figure at slow and at fast. The SRAM clock pins are -0.882 to -1.022 ns from the clock mean at slow against -0.95 and -0.391 to -0.456 ns at fast against -0.50, and the matcher registers -0.009 to +0.074 ns at slow and -0.041 to +0.025 ns at fast against 0. It passed in the same way on the builds of 51f9159 and of 0f6a7a5 (release 1.0), and with the same figures on the ECO's final database in the release 1.2 build of 6075b0a, whose clock trees are release 1.1's. At b18747b, before the clock distribution was built from the floorplan, 690 pins missed (the run records of the clock distribution, of release 1.0, of the channel height and of release 1.1).
+     - Passes on the routed design of e075c21, the release 1.3 build, whose one ``make signoff`` from a clean checkout ended SIGNOFF PASS: every scheduled pin lies within 150 ps of its figure at slow and at fast. The SRAM clock pins are -0.889 to -1.095 ns from the clock mean at slow against -0.95 and -0.407 to -0.493 ns at fast against -0.50, and the matcher registers -0.083 to +0.057 ns at slow and -0.056 to +0.002 ns at fast against 0 (the run record of release 1.3). It passed in the same way on the builds of 6bdd386 (release 1.1), 51f9159 and 0f6a7a5 (release 1.0) and on the ECO of 6075b0a (release 1.2). At b18747b, before the clock distribution was built from the floorplan, 690 pins missed.
    * - R11
      - SRAM hold was understated. At realistic clock transitions DIN needs 1.07 ns and ADDR 1.00 ns of hold at slow, against 0.36 ns clock to output of a scan flop, so a 0.6 ns early SRAM clock leaves every input 0.08 to 0.18 ns short.
      - medium
      - SRAM clock pins are placed 0.9 to 1.0 ns early at slow, and inputs that still miss hold get delay cells from the hold-buffer budget.
      - sign-off hold at slow and fast on the routed design; hold-buffer area script
-     - Passes on the routed design of 6bdd386, the release 1.1 build: sign-off hold is met at slow, typical and fast (+0.163, +0.117 and +0.050 ns), SRAM inputs included, with hold buffers at 0.98% of standard-cell area (573 buffers). The SRAM clock pins are 0.882 to 1.022 ns early at slow (the run record of release 1.1). The builds of 51f9159 (worst +0.051 ns, 0.97%) and of 0f6a7a5, release 1.0 (worst +0.035 ns, 0.92%), passed in the same way. Release 1.2, the build of 6075b0a, adds 15 delay cells on the clk_bx to clk_core paths from the same budget: sign-off hold is again +0.163, +0.117 and +0.050 ns, and hold buffers take 1.00% (588 buffers; the run records of the crossing ECO and of release 1.2).
+     - Passes on the routed design of e075c21, the release 1.3 build: sign-off hold is met at slow, typical and fast (+0.090, +0.066 and +0.016 ns), SRAM inputs included, with hold buffers at 0.96% of standard-cell area (532 buffers, 17 of them crossing delay cells). The SRAM clock pins are 0.889 to 1.095 ns early at slow (the run record of release 1.3). Release 1.1 (6bdd386) passed with +0.163, +0.117 and +0.050 ns and 0.98%.
    * - S1
      - A leading edge whose trailing edge is lost enters the bank thousands of cycles late. With offset 300, width 60, D of 60 and a hit every 50 cycles, the lead at 100 is pending, its trailing edge finds the edge FIFO full, and the next edge of the channel, at 2,400, carries the lost flag and closes the hit. Time 100 is then written at 2,400, looks like a future time modulo 4,096, searches stop on it and retirement stays a lap late.
      - high
@@ -142,3 +142,7 @@ Known weaknesses
 The rate run checks the envelope at one point, half a hit per cycle with offset 900 and width 40, from both sides. The other rows of the specification's table rest on the derivation and the model alone. The growth of a bank per accept above the envelope is not derived. The rate run's own windows miss the hits that it drops, so four wider windows after the burst read its last 700 cycles again, and the drops before that are seen only in HITS_DROPPED.
 
 The reset_release run sweeps gaps up to 13.8 ns. Longer gaps, where both sides take the release and the case is that of one reset alone in mid-traffic, are made by reset_sweep. In the order rst_ro_n first, the following rst_core_n clears the counters, so FRAMES_DROPPED is checked at the ports only in the other order. That a side leaves its hold for one cycle and moves no pointer is not seen at the ports, and only the bound assertions write_clear and read_clear check the clears. The count of one-sided releases was not seen to fail on a run that makes none.
+
+Release 1.3 closes setup on its new clock trees by delaying the clock of 32 registers in the last routed repair round. That round tests the hold of each delayed register's D pin only, and the scan input of gen_group[2].u_pairing.close_code[1] keeps 0.016 ns of hold at fast, which is the block's worst hold slack in sign-off. The clk_core skew at slow is 0.480 ns against the limit of 0.6 ns (0.330 ns in release 1.2.1), and u_derandomizer.u_sram0.u_macro/A_CLK lies 145 ps from its planned arrival at slow, against a tolerance of 150 ps. The flip-flops' own clock pins draw 12.5 mW, almost half of the workload power, and no register was gated in the RTL to reduce it.
+
+The power estimates before routing in the run record Clock network power come from the project's own script with release 1.2.1's workload activity, placement parasitics and activity passed along the rebuilt clock trees. They sat 0.26 mW under sign-off's figure for release 1.2.1. In that script's session 768 pins of the final database take no activity and count as idle, while sign-off's own run annotates every pin, so its breakdowns of a signed-off layout sum sign-off's instance figures instead of its own.

@@ -755,7 +755,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
 
 The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs.
 
-Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no data-path repair. It gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells).
+Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no data-path repair. It gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells). Release 1.3 (the build of e075c21) has the clock trees of this section: every scheduled pin meets its figure within 150 ps at both corners (the SRAM clock pins -0.889 to -1.095 ns at slow), the fourth round delays 32 registers and sizes up four clock buffers, and the hold buffers take 0.96% (532 cells, 17 of them crossing delay cells).
 
 Floorplan
 ---------

@@ -69,3 +69,8 @@ clock_power_1,43f4c4f,4,sign-off,-0.141,,0.051,0,0,898678,SIGNOFF FAIL: setup -0
 clock_power_rounds,43f4c4f,4,fourth and fifth repair rounds (setup margin 0.15),-0.133,-0.133,0.051,0,,,on the build of 43f4c4f: -0.028 ns after the fourth round and -0.133 ns after the fifth
 clock_power_skew_a,43f4c4f,4,useful-skew round with data-path slew repair (goal 0.05),-0.028,-0.028,0.016,0,,899180,22 delayed registers; 4 clock buffers upsized; sign-off subset: setup -0.028 ns; clocks pass; power 26.241 mW
 clock_power_skew_b,43f4c4f,4,useful-skew round without data-path repair (goal 0.1),0.000,0.000,0.016,0,,,32 delayed registers; 4 clock buffers upsized; 54 nets routed again; clk_core skew 0.480 ns at slow
+release_1_3,e075c21,4,global route,-0.109,-0.109,0.024,0,,,flow's layout rebuilt from a clean clone; global and detailed routing logs equal to the build of 43f4c4f
+release_1_3,e075c21,4,routed repair (fourth round),0.000,0.000,0.016,0,0,,4 clock buffers sized up; 32 registers delayed; 54 nets routed again; 9_final.def equal to the trial on the build of 43f4c4f
+release_1_3,e075c21,4,sign-off,0.071,,0.016,0,0,899229,flow's configuration: SIGNOFF PASS (30 passed; record 17 of 17); power 26.272 mW against the goal of 33.5
+release_1_3,e075c21,4,crossing ECO,,,,,0,899494,17 delay cells at 16 registers; 33 nets routed again; 0 antenna violations
+release_1_3,e075c21,4,sign-off (ECO),0.071,,0.016,0,0,899494,ECO configuration: SIGNOFF PASS (30 passed); frozen 7 of 7; power 26.272 mW; every project check passes

@@ -16,16 +16,16 @@ quagga_tdc,timed_endpoints,52194
 quagga_tdc,wire_length_um,3.13567e+06
 quagga_tdc_eco,bench_l1a_latency_cycles,8
 quagga_tdc_eco,bench_ro_mwords_per_s,40.0802
-quagga_tdc_eco,cell_area_um2,955053
+quagga_tdc_eco,cell_area_um2,899494
 quagga_tdc_eco,core_area_um2,2.88461e+06
 quagga_tdc_eco,die_area_um2,2.94497e+06
-quagga_tdc_eco,excepted_endpoints,18074
+quagga_tdc_eco,excepted_endpoints,18076
 quagga_tdc_eco,exceptions,23
-quagga_tdc_eco,hold_slack_ns,0.050422
+quagga_tdc_eco,hold_slack_ns,0.016304
 quagga_tdc_eco,max_delays_ns,58.3167
 quagga_tdc_eco,period_ns,8.3167
-quagga_tdc_eco,power_mw,37.3093
-quagga_tdc_eco,setup_slack_ns,0.049734
+quagga_tdc_eco,power_mw,26.272
+quagga_tdc_eco,setup_slack_ns,0.070861
 quagga_tdc_eco,synth_cells,37919
-quagga_tdc_eco,timed_endpoints,52193
-quagga_tdc_eco,wire_length_um,3.18872e+06
+quagga_tdc_eco,timed_endpoints,52194
+quagga_tdc_eco,wire_length_um,3.13584e+06

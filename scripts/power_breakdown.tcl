@@ -61,6 +61,7 @@ proc level_of {name master} {
   if {[regexp {_pad_\d+$} $name]} { return padding }
   if {[regexp {_part_\d+$} $name]} { return split }
   if {[regexp {_branch_\d+$} $name]} { return sram_branches }
+  if {[regexp {^useful_skew_} $name]} { return useful_skew }
   if {[regexp {^clk_bx_delay_} $name]} { return clk_bx_delay }
   if {[regexp {^clkbuf_} $name]} { return leaf_trees }
   if {[regexp {^clk_core_(root|west_|east_)} $name] && ![regexp {_(registers|gates)$} $name]} { return root_trunk }
@@ -78,7 +79,7 @@ foreach clock {clk_core clk_bx clk_ro pclk} {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)_} $master]} continue
+      if {![regexp {^sg13g2_(buf_|inv_|dlygate|s?lgcp_)} $master]} continue
       if {[regexp {lgcp} $master] && [[$term getMTerm] getName] ne "CLK"} continue
       set name [string map {\\ {}} [$inst getName]]
       if {[dict exists $network $name]} continue
@@ -151,7 +152,7 @@ for {set pass 0} {$pass < 64} {incr pass} {
   set changed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master]} continue
+    if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} continue
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $network $name]} continue
     set output [expr {[string match *inv* $master] ? "Y" : "X"}]
@@ -256,7 +257,7 @@ puts $report ""
 puts $report [format "%-8s %-15s %-5s %6s %9s %9s %9s %9s  %s" clock level side cells internal switching \
   total_mw c_sw_pf cells_by_size]
 set keys [lsort -unique [lmap name [array names ::levels *,count] {lindex [split $name ,] 0}]]
-set order {root_trunk region_drivers split padding gates leaf_trees dummy_loads sram_branches clk_bx_delay other}
+set order {root_trunk region_drivers split padding gates leaf_trees dummy_loads sram_branches useful_skew clk_bx_delay other}
 foreach clock {clk_core clk_bx clk_ro pclk} {
   foreach level $order {
     foreach side {free gated} {

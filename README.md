@@ -2,19 +2,19 @@
 
 Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber front-end chip. It timestamps the leading and trailing strobes of 32 drift tubes in 260 ps bins, pairs them into hit words, keeps each group of eight channels in its own L1 buffer (a two-port 512x32 SRAM), selects the hits in a window around each level-1 accept or passes every hit in triggerless mode, frames them and sends the frames to the serializer as 16-bit halves through a derandomizer of two more SRAMs. It is built flat in IHP SG13G2 at 120.24 MHz (clk_core), with clk_bx at 40.08 MHz, clk_ro at 80.16 MHz and pclk at 20 MHz, in two modes (`func` and `shift`).
 
-![Final layout](runs/images/final_6075b0a.png)
+![Final layout](runs/images/final_e075c21.png)
 
-The picture is the final layout of release 1.2, the ECO's final database in the build of 6075b0a, which the release 1.2.1 build of 685d864 drew again to the byte: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. Release 1.2 is release 1.1's layout with 15 delay cells added in the trigger unit; runs/images/crossing_cells_6075b0a.png shows them (red) beside their clk_core registers (blue). runs/images/clock_tree_6bdd386.png shows the routed clk_core tree of release 1.1 over the floorplan, which the ECO leaves as it is. The pictures of the earlier builds (final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
+The picture is the final layout of release 1.3, the crossing ECO's final database in the build of e075c21: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_e075c21.png shows the routed clk_core tree over the floorplan, and runs/images/crossing_cells_e075c21.png the crossing ECO's 17 delay cells (red) beside their clk_core registers (blue). The pictures of the earlier releases (final_6075b0a.png and clock_tree_6bdd386.png of releases 1.1 to 1.2.1, final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
 
 ## Status
 
-The design is **signed off** as release 1.2.1. One `make signoff` on a clean clone of 685d864, with an empty build folder, built release 1.1 and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (release 1.1) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against release 1.1) each ended **SIGNOFF PASS**. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_2_1.rst). `signoff/pending` is empty. The commits after 685d864 add only records and documents.
+The design is **signed off** as release 1.3. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
 
-Release 1.2.1 is release 1.2's layout: the RTL, constraints and flow are unchanged, and both final DEFs are identical to release 1.2's. It adds to the specification the hit rate that an L1 bank sustains while it is searched again and again, and what a reset released next to the other reset's assertion does. The interface document gives what the ports show in both cases, and the reference model predicts both. Two new testbench runs, rate and reset_release, check them on RTL and on both netlists, and each fails on its planted fault.
+Release 1.3 is a new layout with release 1.2.1's RTL, constraints, outline, floorplan, pins and testbench. Its clock trees were rebuilt for power: sg13g2_buf_4 leaf clusters under sg13g2_buf_8 levels with no dummy loads in place of sg13g2_buf_16 throughout, each clock gate padded behind its output so that its padding switches only while the gate is open, and lighter region drivers and SRAM branches. The workload power at typical fell from 37.31 to 26.27 mW, the clock network from 20.14 to 9.25 mW (runs/clock_power.rst). A fourth routed repair round sizes up the clock buffers of slow clock pins and delays the clock of 32 registers with little setup slack. The crossing ECO of release 1.2 runs on the new layout and adds 17 delay cells at 16 registers.
 
-Release 1.2 widened the window between the clk_bx and clk_core pins: every clk_bx to clk_core register path has at least 0.25 ns of hold and of setup slack at every corner. Its crossing ECO adds delay cells at 15 capturing registers of the trigger unit and routes their 30 nets again, and keeps release 1.1's placement of every other cell and its clock trees.
+Release 1.2.1 is release 1.2's layout: it added to the specification the hit rate that an L1 bank sustains while it is searched again and again, and what a reset released next to the other reset's assertion does, with the rate and reset_release runs. Release 1.2 widened the window between the clk_bx and clk_core pins to 0.25 ns with the crossing ECO on release 1.1's layout.
 
-Releases are named by the commit of their code, that is the commit that `make signoff` was run on, and the commit that records the run. A clone carries no tags.
+Releases are named by the commit of their code, that is the commit that `make signoff` was run on, and the commit that records the run. A clone carries no tags. Each release is rebuilt by `make signoff` on a clean clone of its own code commit, with an empty build folder; that commit's README, configurations and runs/signoff.csv describe it. The commits of releases 1.0 to 1.2.1 build the clock trees of sg13g2_buf_16 and three repair rounds that release 1.3 replaced.
 
 | Release | Code | Record | Sign-off | Run record |
 | --- | --- | --- | --- | --- |
@@ -22,43 +22,44 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.1 | 6bdd386 | 9729736, 98063dd | SIGNOFF PASS | runs/release_1_1.rst |
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
 | 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
+| 1.3 | e075c21 | TBD_RECORD | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
 
-Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst).
+Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst). The build of 43f4c4f, the first with the new clock trees, ended SIGNOFF FAIL at 26.111 mW (setup -0.141 ns at slow on 14 endpoints, 163 ps at two clock pins, and the record of release 1.2.1's figures; runs/clock_power.rst).
 
-Every figure in the table is from the release 1.2.1 build, that is the `make signoff` run of 685d864, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
+Every figure in the table is from the release 1.3 build, that is the `make signoff` run of e075c21, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 685d864 |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 685d864 |
-| Testbench runs | all pass | all 12, on RTL and on the synthesized and final netlists | sign-off bench and gatesim, 685d864 |
-| L1 bank at half a hit per cycle, searched just inside and just outside the sustainable rate | no hit lost inside; outside, drops counted and flagged, nothing else lost | inside: 36 searches, 0 dropped; outside: 66 searches, 38 dropped and counted in HITS_DROPPED, bit 16 set | rate run, sign-off bench, 685d864 |
-| One reset released as the other is asserted, gap 0 to 13.8 ns, both orders | not seen at the ports; each kind of one-sided release made | 94 pairs pass; 21 taken by clk_core alone and 5 by clk_ro alone, equal to the synchronizers' own count | reset_release run, sign-off bench and make assertion-checks, 685d864 |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 685d864 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 685d864; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), 685d864 |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, 685d864 |
-| Final utilization | | 64.4% (955,053 um2 of cells) | sign-off placement, 685d864 |
-| Setup, slow, func and shift | met | +0.050 ns func, +16.691 ns shift | sign-off slack, 685d864 |
-| Setup, typical and fast | met | +2.811 and +3.210 ns func (output setup at scan_out[1]; register paths +3.024 and +3.324) | sign-off slack, 685d864 |
-| Hold, slow, typical and fast, both modes | met | +0.163, +0.117, +0.050 ns | sign-off slack, 685d864 |
-| Recovery and removal | met | recovery +2.410 ns, removal +0.299 ns at worst | sign-off slack, 685d864 |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.234, clk_bx 2.157, clk_ro 1.274, pclk 1.139 ns at slow | make measure, 685d864 |
-| Skew within each domain | at most 0.6 ns | clk_core 0.330, clk_bx 0.005, clk_ro 0.038, pclk 0.082 ns at slow | make measure, 685d864 |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.882 to -1.022 ns at slow against -0.95) | make measure, 685d864 |
-| Clock pin slew | at most 150 ps | 126.1 ps at typical | sign-off clocks, 685d864 |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.5446 ns, 50.01 fF at worst | sign-off electrical, 685d864 |
-| Hold buffers | under 8% of standard-cell area | 1.00% (588 buffers, 15 of them the ECO's delay cells) | make measure, 685d864 |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 685d864 |
-| Floorplan rules | all | all | make check-floorplan, 685d864 |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, 685d864 |
-| Control outputs known after reset | all | all | make xcheck, 685d864 |
-| Static IR drop per rail | at most 2.5% | 0.045% VSS, 0.051% VDD | sign-off ir, 685d864 |
-| Power, workload at typical | | 37.31 mW | sign-off power, 685d864 |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 685d864 |
-| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 685d864 |
-| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, 685d864 |
-| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.847, 0.484, 0.305 ns (bunch[7] to acc_bunch[7] at slow and typical, message_ecr to event_count[1] at fast); setup 2.729, 4.819, 5.992 ns (message_toggle to event_count[15]) | make measure-crossing, 685d864 |
+| Workload power at typical | at most 33.5 mW (10% below release 1.2.1's 37.31 mW) | 26.27 mW (clock network 9.25 mW) | sign-off power and goals, e075c21; runs/release_1_3.rst |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, e075c21 |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, e075c21 |
+| Testbench runs | all pass | all 12, on RTL and on the synthesized and final netlists | sign-off bench and gatesim, e075c21 |
+| L1 bank at half a hit per cycle, searched just inside and just outside the sustainable rate | no hit lost inside; outside, drops counted and flagged, nothing else lost | inside: 36 searches, 0 dropped; outside: 66 searches, 38 dropped and counted in HITS_DROPPED, bit 16 set | rate run, sign-off bench, e075c21 |
+| One reset released as the other is asserted, gap 0 to 13.8 ns, both orders | not seen at the ports; each kind of one-sided release made | 94 pairs pass; 21 taken by clk_core alone and 5 by clk_ro alone, equal to the synchronizers' own count | reset_release run, sign-off bench and make assertion-checks, e075c21 |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, e075c21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, e075c21; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), e075c21 |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, e075c21 |
+| Final utilization | | 62.5% (899,494 um2 of cells) | sign-off placement, e075c21 |
+| Setup, slow, func and shift | met | +0.071 ns func, +16.551 ns shift | sign-off slack, e075c21 |
+| Setup, typical and fast | met | +2.747 and +3.204 ns func (output setup at scan_out; register paths +3.026 and +3.329) | sign-off slack, e075c21 |
+| Hold, slow, typical and fast, both modes | met | +0.090, +0.066, +0.016 ns | sign-off slack, e075c21 |
+| Recovery and removal | met | recovery +2.448 ns, removal +0.290 ns at worst | sign-off slack, e075c21 |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.164, clk_bx 1.934, clk_ro 1.440, pclk 1.167 ns at slow | make measure, e075c21 |
+| Skew within each domain | at most 0.6 ns | clk_core 0.480, clk_bx 0.005, clk_ro 0.072, pclk 0.080 ns at slow | make measure, e075c21 |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.889 to -1.095 ns at slow against -0.95) | make measure, e075c21 |
+| Clock pin slew | at most 150 ps | 114.1 ps at typical | sign-off clocks, e075c21 |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.534 ns, 51.37 fF at worst | sign-off electrical, e075c21 |
+| Hold buffers | under 8% of standard-cell area | 0.96% (532 buffers, 17 of them the crossing ECO's delay cells) | make measure, e075c21 |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, e075c21 |
+| Floorplan rules | all | all | make check-floorplan, e075c21 |
+| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, e075c21 |
+| Control outputs known after reset | all | all | make xcheck, e075c21 |
+| Static IR drop per rail | at most 2.5% | 0.033% VSS, 0.042% VDD | sign-off ir, e075c21 |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, e075c21 |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, e075c21 |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, e075c21 |
+| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.844, 0.496, 0.317 ns (bunch[3] to acc_bunch[3] at slow, bunch[1] to acc_bunch[1] at typical, message_ecr to acc_event[1] at fast); setup 2.734, 4.810, 5.983 ns (message_toggle to event_count[15]) | make measure-crossing, e075c21 |
 
 ## Tools
 
