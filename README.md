@@ -22,7 +22,7 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.1 | 6bdd386 | 9729736, 98063dd | SIGNOFF PASS | runs/release_1_1.rst |
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
 | 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
-| 1.3 | e075c21 | TBD_RECORD | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
+| 1.3 | e075c21 | d14fe11 | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
 
 Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst). The build of 43f4c4f, the first with the new clock trees, ended SIGNOFF FAIL at 26.111 mW (setup -0.141 ns at slow on 14 endpoints, 163 ps at two clock pins, and the record of release 1.2.1's figures; runs/clock_power.rst).
 
