@@ -5,7 +5,7 @@ Release 1.3 is a new layout built for power. The RTL, constraints, outline, floo
 
 The release build was made by one ``make signoff`` on a clean clone of e075c21 with an empty build folder, on the flow's thread counts, from 22:33 to 01:12 (2 hours 39 minutes). It built the flow's layout and the crossing ECO, ran the whole sign-off command on both configurations, every project check on the ECO's final database, the planted faults of the bound assertions and of the testbench, the crossing measurement's planted fault on the flow's layout, the hand-off and the crossing measurement. ``make signoff`` ended with status 0.
 
-The flow's layout up to the third repair round is that of the build of 43f4c4f: 5_dplace.def has the checksum of releases 1.2 and 1.2.1 (8d5ae57d…), and the logs of global and detailed routing are equal line for line. The fourth round gave the result of its trial on that build: the final DEF has the same checksum.
+The flow's layout up to the third repair round is that of the build of 43f4c4f: 5_dplace.def has the checksum of releases 1.2 and 1.2.1 (8d5ae57d…), global routing gave the same slack, and the detailed routing logs are equal line for line apart from times and memory. The fourth round gave the result of its trial on that build: the final DEF has the same checksum.
 
 Stages
 ------
