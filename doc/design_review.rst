@@ -89,7 +89,7 @@ Review findings
    * - S1
      - A leading edge whose trailing edge is lost enters the bank thousands of cycles late. With offset 300, width 60, D of 60 and a hit every 50 cycles, the lead at 100 is pending, its trailing edge finds the edge FIFO full, and the next edge of the channel, at 2,400, carries the lost flag and closes the hit. Time 100 is then written at 2,400, looks like a future time modulo 4,096, searches stop on it and retirement stays a lap late.
      - high
-     - A pending leading edge is closed with code 3 once its coarse age reaches 20 cycles while its edge FIFO is empty, and a trailing edge that arrives later is discarded. D includes this wait.
+     - A pending leading edge whose coarse age has reached 20 cycles while its edge FIFO is empty is closed with code 3 through the closing slot, and a trailing edge that arrives after the close is discarded (Quagga-TDC interface, Hit word). D includes this wait.
      - ringing run (burst on every channel) and review_cases run (group 3 rings), in which leading edges whose trailing record was dropped are closed by the timeout; model case s1_late_lead
      - Runs pass (commit fab18d0). Model case passes. No run exercises the late word of the failing case yet. After a dropped trailing record the channel's next edge follows within about 220 cycles, or never (channel 9 at the end of the ringing run), and the testbench does not require the hits of an overloaded channel, so no run has a word written thousands of cycles late.
    * - S2

@@ -255,7 +255,7 @@ All three resets are active low. Each may be asserted at any time, alone or with
      - The first half-word sent is the upper half of a header.
    * - presetn
      - the APB registers
-     - apb_pready is high from the third pclk edge, and clk_core takes the reset configuration with the next copy.
+     - apb_pready rises at the third pclk edge, so an access phase that ends at that edge gets one wait state and every later one none. clk_core takes the reset configuration with the next copy.
 
 The resets may be released in any order. Frames flow only once both rst_core_n and rst_ro_n are released, since the derandomizer reset lasts until both have ended. A frame cut by a reset is lost whole, and the receiver discards a header that is not followed by a trailer before the next header.
 

@@ -191,9 +191,9 @@ A flagged hit has [9:4] zero and one of these codes in [3:1]:
    * - 2
      - width overflow: the width was 512 bins or more
    * - 3
-     - no trailing edge: a new leading edge came first, or none came within 20 clk_core cycles of the leading edge
+     - no trailing edge: a new leading edge came first, or none came before the leading edge timed out (see below)
 
-A trailing edge with no pending leading edge is discarded. A leading edge is closed with code 3 once its coarse age reaches 20 cycles while its channel's edge FIFO is empty, and a trailing edge that arrives later is discarded. Seen from the ports, a trailing edge 17 cycles or less after its leading edge is always paired, and one 23 cycles or more after it never is, unless records of the channel are still queued.
+A trailing edge with no pending leading edge is discarded. A leading edge whose coarse age has reached 20 cycles while its channel's edge FIFO is empty is closed with code 3 through the pairing unit's closing slot, which the other seven channels of the group can hold for up to seven cycles. A trailing edge that arrives before the close is paired (with code 2, since its width is then 512 bins or more), and one that arrives after it is discarded. Seen from the ports, a trailing edge 17 cycles or less after its leading edge is always paired, and one 28 cycles or more after it never is, unless records of the channel are still queued.
 
 Frame
 -----
@@ -229,7 +229,7 @@ The stamp is the accept's 12-bit coarse stamp: a hit whose strobe was sampled at
    * - 18
      - an accept was dropped at the full trigger FIFO since the previous trailer
    * - 19
-     - a frame was dropped by a derandomizer reset since the previous trailer
+     - the packer dropped a frame while a derandomizer reset held it, since the previous trailer (frames already in the derandomizer are lost without setting it)
 
 Window
 ------
@@ -262,14 +262,14 @@ Above the envelope the searches fall behind the accepts and the bank fills. A hi
 Triggerless mode
 ----------------
 
-With CONTROL.TRIGGERLESS set, trg_l1a is ignored and the core makes one accept at every clk_core edge whose coarse count is a multiple of 256, with stamp S equal to that count and window [S - 256, S - 1] (an offset of 256 and a width of 255, whatever WINDOW holds). The windows tile time, so every hit appears in exactly one frame. Its bunch ID is the bunch counter of the clk_bx cycle that holds that edge. Event IDs count these accepts as they count level-1 accepts.
+With CONTROL.TRIGGERLESS set, trg_l1a is ignored and the core makes one accept at every clk_core edge whose coarse count is a multiple of 256, with stamp S equal to that count and window [S - 256, S - 1] (an offset of 256 and a width of 255, whatever WINDOW holds). The windows tile time, so every hit appears in exactly one frame. Its bunch ID is the bunch counter after the last clk_bx edge at or before that edge, as for a captured accept. Event IDs count these accepts as they count level-1 accepts.
 
 Trigger inputs
 --------------
 
 Each clk_bx edge samples trg_l1a, trg_bcr and trg_ecr. The bunch counter counts clk_bx edges modulo 4,096; an edge that samples trg_bcr high sets it to 0. rst_core_n clears it, and it first counts at the third clk_bx edge after rst_core_n rises. The bunch ID of an accept is the bunch counter after the capturing edge, so an accept sampled together with trg_bcr has bunch ID 0.
 
-The event counter counts accepts. An edge that samples trg_ecr high sets it to 0 before an accept at the same edge is counted, so that accept has event ID 0 and the next has 1. An accept that finds the trigger FIFO full (eight accepts waiting) is dropped, is counted in ACCEPTS_DROPPED, sets error bit 18 in the next trailer and still advances the event counter. An accept is taken at most once per clk_bx cycle.
+The event counter counts accepts. An edge that samples trg_ecr high sets it to 0 before an accept at the same edge is counted, so that accept has event ID 0 and the next has 1. An accept that finds the trigger FIFO full (eight accepts whose trailers are not yet written, the one being framed included) is dropped, is counted in ACCEPTS_DROPPED, sets error bit 18 in the next trailer and still advances the event counter. An accept is taken at most once per clk_bx cycle.
 
 Trigger latency
 ---------------
@@ -279,14 +279,14 @@ An accept whose window holds the oldest word of an L1 bank, arriving with the de
 Readout
 -------
 
-Each 32-bit word is sent as two halves, bits [31:16] first. A half is transferred at a clk_ro edge at which ro_valid and ro_ready are both high. Once ro_valid is high, it and ro_data stay unchanged until the transfer. The first half after rst_ro_n, or after a derandomizer reset, is the upper half of a header. With ro_ready held high and words waiting, one half is sent at every clk_ro edge (40.08 M words/s).
+Each 32-bit word is sent as two halves, bits [31:16] first. A half is transferred at a clk_ro edge at which ro_valid and ro_ready are both high. Once ro_valid is high, it and ro_data stay unchanged until the transfer. The first half after rst_ro_n is the upper half of a header. After rst_core_n alone, the readout first finishes the word at its output (see Resets), and the next half is the upper half of a header. With ro_ready held high and words waiting, one half is sent at every clk_ro edge (40.08 M words/s).
 
 A word written into an empty derandomizer at clk_core edge W, with the readout idle, appears with ro_valid at the fourth or fifth clk_ro edge after W (the fifth when a synchronizer stage misses the write). The readout latency of any word is therefore more than three clk_ro periods (37.4 ns), which is the figure that the latency measurement subtracts.
 
 APB registers
 -------------
 
-The APB port has no wait states: apb_pready is high in every access phase from the third pclk edge after presetn rises. Bits [1:0] of apb_paddr are ignored. An access to an unmapped address, or a write to a read-only register, completes with apb_pslverr high, returns zero and changes nothing. Unused bits read as zero.
+apb_pready rises at the third pclk edge after presetn rises, so an access phase that ends at that edge gets one wait state, and every later access phase has none. Bits [1:0] of apb_paddr are ignored. An access to an unmapped address, or a write to a read-only register, completes with apb_pslverr high, returns zero and changes nothing. Unused bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ The APB port has no wait states: apb_pready is high in every access phase from t
      - FRAMES_DROPPED
      - RO
      - 0
-     - [15:0] frames dropped by derandomizer resets
+     - [15:0] frames that the packer dropped while a derandomizer reset held it (frames already in the derandomizer are lost without being counted)
 
 The counters saturate at 0xFFFF and are cleared only by rst_core_n. They are copied to the pclk side continuously, so a read returns a value at most 1.6 us old.
 
@@ -364,7 +364,7 @@ Every reset is asserted asynchronously and released in each clock domain by a tw
      - Seen at the ports
    * - rst_core_n
      - coarse counters, edge FIFOs, pairing, L1 banks, matchers, trigger FIFO, bunch and event counters, packer, counters, the clk_core copy of the configuration, and through the derandomizer reset every word not yet sent
-     - hit strobes and trigger inputs are ignored; the readout finishes the word that it is sending, then keeps ro_valid low until the derandomizer reset ends
+     - hit strobes and trigger inputs are ignored; the readout finishes the word at its output whenever ro_ready allows, also after the derandomizer reset has ended, and the next half is the upper half of a header
    * - rst_ro_n
      - readout, and through the derandomizer reset every word not yet sent
      - ro_valid is low; the frame that the packer is writing, and any that it starts before the derandomizer reset ends, are dropped and counted in FRAMES_DROPPED

@@ -32,7 +32,7 @@ Constants
      - length of a triggerless window
    * - TRIGGER_FIFO_DEPTH
      - 8
-     - accepts waiting for their frames
+     - accepts whose trailers are not yet written, the one being framed included
    * - MATCH_FIFO_DEPTH
      - 4
      - words in each matcher's output FIFO

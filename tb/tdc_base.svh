@@ -21,7 +21,7 @@
   localparam int BUCKETS = 16384;
   localparam int MAX_EPOCHS = 256;
   localparam int ORDER_MARGIN = 24;
-  localparam int TIMEOUT_SURE = 24;
+  localparam int TIMEOUT_SURE = 28;
   localparam int TRAIL_SURE = 17;
 
   typedef struct {

@@ -166,7 +166,7 @@
     if (!pending[channel]) return;
     age = n - pending_edge[channel];
     width = (n * 32 + fine) - (pending_edge[channel] * 32 + pending_fine[channel]);
-    // a trailing edge 18 to 23 cycles after its lead may meet the timeout or not, so both words are accepted
+    // a trailing edge 18 to 27 cycles after its lead may meet the timeout or not, so both words are accepted
     if (age > TRAIL_SURE)
       store_hit(channel, pending_edge[channel], pending_fine[channel], width_tail(width), code_tail(3), 2, n);
     else
