@@ -143,6 +143,7 @@ check-constraint-faults: $(BUILD)/3_scan.odb
 	grep -qF "[ERROR FLW-0036] macro u_derandomizer.u_sram1.u_macro overlaps u_derandomizer.u_sram0.u_macro" $(BUILD)/logs/constraint_faults.log
 	grep -qF "[ERROR FLW-0037] supply pin u_derandomizer.u_sram0.u_macro/VDDARRAY! is not on VDD" $(BUILD)/logs/constraint_faults.log
 	grep -q "ERROR FLW-0038. gen_group.3..u_l1_bank.u_sram.u_macro/VDD!: 40 of 40 Metal4 shapes reach no grid via" $(BUILD)/logs/constraint_faults.log
+	test $$(grep -c "^timed crossing .*: setup slack -*[0-9.]* ns, hold slack -*[0-9.]* ns$$" $(BUILD)/logs/constraint_faults.log) -eq 6
 	@echo "the checks before global placement stopped on every planted fault"
 
 # continuous integration
@@ -172,6 +173,22 @@ xcheck-faults:
 	! scripts/reset_xcheck.sh build/checks/xcheck_fault rtl/readout.sv tests/cases/readout_unreset_valid.sv > build/checks/xcheck_fault.log 2>&1
 	grep -q "^XCHECK FAIL: .* unknown control output" build/checks/xcheck_fault.log
 	@echo "reset check failed on the planted fault, as it must"
+
+# resets asserted at the edges of the APB copies, with a mixed word wherever a reset-free register may take one
+.PHONY: copy-check copy-check-faults
+copy-check:
+	scripts/copy_check.sh build/checks/copy
+
+# the copy check must fail on a configuration request that rises at the edge that takes the word
+copy-check-faults:
+	mkdir -p build/checks/copy_fault
+	sed -f tests/cases/copy_request_at_capture.sed rtl/apb_regs.sv > build/checks/copy_fault/apb_regs.sv
+	test "$$(diff rtl/apb_regs.sv build/checks/copy_fault/apb_regs.sv | grep -c '^>')" -eq 1
+	! scripts/copy_check.sh build/checks/copy_fault rtl/apb_regs.sv build/checks/copy_fault/apb_regs.sv \
+		> build/checks/copy_fault.log 2>&1
+	grep -q "^COPY CHECK FAIL: clk_core holds the mixed word .* presetn fell +0.05 ns from a capture edge$$" \
+		build/checks/copy_fault.log
+	@echo "copy check failed on the planted fault, as it must"
 
 # assertions bound into the matchers, the L1 banks and the derandomizer, on every run of the testbench
 .PHONY: assertion-checks assertion-check-faults
@@ -242,5 +259,5 @@ eco-config:
 early: ci-place
 	$(SIGNOFF) --early $(BUILD)/5_dplace.odb
 
-ci: model-check xcheck xcheck-faults assertion-checks assertion-check-faults bench-faults antenna-strict-faults function-checks eco-config ci-place check-floorplan-faults \
+ci: model-check xcheck xcheck-faults copy-check copy-check-faults assertion-checks assertion-check-faults bench-faults antenna-strict-faults function-checks eco-config ci-place check-floorplan-faults \
 	check-constraint-faults early

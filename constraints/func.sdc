@@ -117,19 +117,46 @@ set_max_delay 8.3167 -ignore_clock_latency -from [get_ports {rst_core_n rst_ro_n
 set_false_path -hold -from [get_ports {rst_core_n rst_ro_n presetn}]
 
 # clk_core and clk_ro crossings
-# derandomizer Gray pointers and its reset cross through two-flop synchronizers; the bound of one clk_core period
-# keeps the pointer bits within one destination cycle of each other, and hold has no meaning between unrelated clocks
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ro]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ro]
-# read pointer back into clk_core, bounded and without hold as above
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_ro] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_ro] -to [get_clocks clk_core]
+# only the first stages of the derandomizer's synchronizers end a path between the two clocks. Each is bounded to
+# one clk_core period, which keeps the Gray pointer bits within one destination cycle of each other, and has no hold
+# check, since hold has no meaning between unrelated clocks. Any other path between the two clocks stays timed
+set ro_first_stages [get_pins {u_derandomizer.u_write_to_ro.first_stage*/D
+  u_derandomizer.u_hold_to_ro.first_stage*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_core] -to $ro_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $ro_first_stages
+
+# read pointer and hold back into clk_core, bounded and without hold as above
+set core_first_stages [get_pins {u_derandomizer.u_read_to_core.first_stage*/D
+  u_derandomizer.u_hold_to_core.first_stage*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_ro] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_ro] -to $core_first_stages
 
 # pclk and clk_core crossings
-# apb request toggles and the register words it qualifies reach clk_core through a synchronizer; the data are held
-# stable until the acknowledge returns, so one clk_core period bounds them and hold is not checked
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
-# acknowledge and status words back into pclk, held stable in the same way
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# configuration request and status acknowledge into clk_core, bounded and without hold as above
+set core_first_stages [get_pins {u_apb.u_config_request.first_stage*/D u_apb.u_status_acknowledge.first_stage*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks pclk] -to $core_first_stages
+set_false_path -hold -from [get_clocks pclk] -to $core_first_stages
+
+# configuration word
+# pclk holds the word from its request until the acknowledge returns, and clk_core loads it only behind the
+# synchronized request, so the path from the sending registers to the clk_core copy is bounded like a
+# synchronizer stage and has no hold check
+set config_send [get_pins {u_apb.config_send[*/CLK}]
+set config_copy [get_pins {u_apb.triggerless*/D u_apb.offset[*/D u_apb.width[*/D u_apb.channel_mask[*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from $config_send -to $config_copy
+set_false_path -hold -from $config_send -to $config_copy
+
+# status request, configuration acknowledge and the released rst_core_n into pclk, bounded and without hold as above
+set pclk_first_stages [get_pins {u_apb.u_status_request.first_stage*/D u_apb.u_config_acknowledge.first_stage*/D
+  u_apb.u_core_running.first_stage*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks clk_core] -to $pclk_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $pclk_first_stages
+
+# status word
+# clk_core holds the counter word from its request until the acknowledge returns, and pclk loads it only behind
+# the synchronized request, bounded and without hold as the configuration word
+set status_send [get_pins {u_apb.status_send[*/CLK}]
+set status_copy [get_pins {u_apb.accepts[*/D u_apb.accepts_dropped[*/D u_apb.edges_lost_count[*/D
+  u_apb.hits_dropped_count[*/D u_apb.events_timed_out[*/D u_apb.frames_dropped[*/D}]
+set_max_delay 8.3167 -ignore_clock_latency -from $status_send -to $status_copy
+set_false_path -hold -from $status_send -to $status_copy

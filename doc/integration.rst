@@ -248,13 +248,13 @@ All three resets are active low. Each may be asserted at any time, alone or with
      - Clears
      - After the release
    * - rst_core_n
-     - the clk_core and clk_bx logic, and through the derandomizer reset every word not yet sent
+     - the clk_core and clk_bx logic, the pclk copy of the counters, and through the derandomizer reset every word not yet sent
      - Hit strobes and trigger inputs are taken from the third edge of their clock. clk_core works with the reset configuration until the first copy from pclk, within 1.6 us.
    * - rst_ro_n
      - the readout, and through the derandomizer reset every word not yet sent
      - The first half-word sent is the upper half of a header.
    * - presetn
-     - the APB registers
+     - the APB configuration registers, but not the counters
      - apb_pready rises at the third pclk edge, so an access phase that ends at that edge gets one wait state and every later one none. clk_core takes the reset configuration with the next copy.
 
 The resets may be released in any order. Frames flow only once both rst_core_n and rst_ro_n are released, since the derandomizer reset lasts until both have ended. A frame cut by a reset is lost whole, and the receiver discards a header that is not followed by a trailer before the next header.

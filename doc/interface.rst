@@ -369,7 +369,7 @@ Every reset is asserted asynchronously and released in each clock domain by a tw
      - readout, and through the derandomizer reset every word not yet sent
      - ro_valid is low; the frame that the packer is writing, and any that it starts before the derandomizer reset ends, are dropped and counted in FRAMES_DROPPED
    * - presetn
-     - APB registers (the configuration returns to its reset values)
+     - CONTROL, WINDOW and CHANNEL_MASK, which return to their reset values. The counters are not cleared
      - apb_pready is low; clk_core takes the reset values with the next copy
 
 rst_core_n and rst_ro_n may be released and asserted in any order and at any distance from each other, as long as each lasts 250 ns. When one is asserted within a few nanoseconds of the other's release, the ports show the same as if the two resets had overlapped.
@@ -396,6 +396,8 @@ Requests that meet
      - the unit takes one record that closes a hit and one leading-only record from another channel, chosen round-robin; the rest wait in their edge FIFOs. Only the order of words in the bank depends on it
    * - configuration write during traffic
      - the new values reach clk_core together; an accept uses the window in force when it reaches clk_core. Words are retired against the window start of the oldest waiting accept, or against the offset in force when none waits, so an offset raised while hits are flowing can leave the next accepts without hits older than the previous offset
+   * - presetn or rst_core_n during a copy of the configuration or the counters
+     - the receiving clock holds only complete copies: the last one taken before the reset, the reset values as in the Resets table, or one taken after the release. A reset never makes a copy
    * - trg_bcr or trg_ecr during an event
      - the event keeps the IDs of its accept; the reset acts on later accepts, and on one at the same edge as stated under Trigger inputs
    * - accept while the trigger FIFO is full

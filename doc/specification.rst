@@ -182,7 +182,7 @@ Each matcher owns port B of its bank. It keeps its own queue of accepts (stamp, 
 
 Port B samples the matcher's next-pointer value at the edge that loads the pointer register, and the read data is registered at the next edge, so the decision on a word comes two cycles after its address. The two words read after the word that ends the search are discarded, and a full output FIFO makes the matcher stop and later read again from the first word not yet decided. While idle, the matcher keeps the head word read, so that a new accept is compared against it at once.
 
-The head is the oldest retained word. It is retired while its coarse time lies before the reference start, (reference - t) read as a signed 12-bit number being positive. The reference start is the window start of the oldest accept that the matcher has not finished, or, with none waiting, now - RETIRE_MARGIN - OFFSET (SLICE_CYCLES in triggerless mode). An accept whose age has reached EVENT_AGE_LIMIT counts as finished for this purpose, and its reference start becomes now - EVENT_AGE_LIMIT - OFFSET. Retirement runs whenever port B reads the head word, which every search does first, and in any cycle in which no search reads, including a search stopped by a full output FIFO.
+The head is the oldest retained word. It is retired while its coarse time lies before the reference start, (reference - t) read as a signed 12-bit number being positive. The reference start is the window start of the oldest accept that the matcher has not finished, or, with none waiting, now - RETIRE_MARGIN - OFFSET (SLICE_CYCLES in triggerless mode). An accept whose age has reached EVENT_AGE_LIMIT counts as finished for this purpose, and its reference start becomes start + age - EVENT_AGE_LIMIT. This keeps the accept's own offset, because the offset in force can be lower than that of the accepts queued behind it. In the cycle that takes an accept from the queue already aged, the reference start stays where it was. Retirement runs whenever port B reads the head word, which every search does first, and in any cycle in which no search reads, including a search stopped by a full output FIFO.
 
 A search still open when its accept's age reaches EVENT_AGE_LIMIT is abandoned, and its end marker carries the timeout flag. An accept that reaches the front of the queue already that old gets only the end marker. The aged status of a queued accept is sticky, so that an accept that waits more than 2,048 cycles during a long readout stall is not taken for a young one when its 12-bit age wraps. A search that has found its stop word and waits only for room for its end marker counts as finished, and its marker carries no timeout flag.
 
@@ -217,7 +217,40 @@ On clk_ro, the readout reads the next word from the derandomizer as soon as the 
 apb_regs
 ~~~~~~~~
 
-The APB registers live on pclk. A request and acknowledge handshake copies the configuration registers to clk_core continuously, and a second handshake copies the counters from clk_core to pclk. Each copy is loaded only when its request toggle, synchronized into the receiving clock, differs from the acknowledge, while the sender holds the data unchanged, so each copy is complete and consistent.
+The APB registers live on pclk. A request and acknowledge handshake copies the configuration registers to clk_core continuously, and a second handshake copies the counters from clk_core to pclk. Both handshakes are four-phase. The sender takes its word through a clock gate whose enable is a register, sets a taken flag at the same edge, and raises the request at the next edge only if the flag is still set. The receiver loads the word at the edge at which its synchronized request is high and its acknowledge is low, and the acknowledge follows the synchronized request. The sender lowers the request once the acknowledge arrives and takes the next word once request and synchronized acknowledge are both low. The word is therefore unchanged from one sender cycle before the request rises until the acknowledge has fallen again, so each copy is complete and consistent.
+
+A reset of the sender clears the taken flag and the request asynchronously. A reset asserted at the edge that takes the word, or within its aperture, can leave that word with some bits of the old values and some reset values, but the cleared flag keeps it from being requested, and a new word is taken after the release. A reset asserted at the request edge can let the receiver load only the word taken one cycle earlier, before the reset. A reset thus only lowers a request, and a falling request loads nothing.
+
+The pclk side of the status handshake and the pclk copy of the counters are not reset by presetn and have no asynchronous reset. They follow rst_core_n through u_core_running, a two-stage synchronizer into pclk without a reset of its own. While it shows rst_core_n low, the copy and the acknowledge are cleared at each pclk edge and nothing is loaded. presetn alone therefore leaves the counters readable, and no reset edge can cut a load of the copy short.
+
+Each synchronizer step below is counted as three cycles of its clock, as under Resets, with pclk at 50 ns and clk_core at 8.32 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Configuration copy
+     - Status copy
+   * - word taken to request raised
+     - 50 ns
+     - 8.32 ns
+   * - request to load and acknowledge in the receiver
+     - 4 x 8.32 = 33.27 ns
+     - 4 x 50 = 200 ns
+   * - acknowledge to request lowered in the sender
+     - 4 x 50 = 200 ns
+     - 4 x 8.32 = 33.27 ns
+   * - request lowered to acknowledge lowered
+     - 33.27 ns
+     - 200 ns
+   * - acknowledge lowered to the next word taken
+     - 5 x 50 = 250 ns
+     - 5 x 8.32 = 41.58 ns
+   * - one copy, word to word
+     - 566.5 ns
+     - 483.2 ns
+
+A write is taken with the next word, at most 566.5 ns after its access phase, and loaded in clk_core 83.3 ns later, within 0.65 us. A counter value is replaced in pclk at most 483.2 + 8.32 + 200 = 691.5 ns after it was taken, and a read returns it one pclk cycle later, so it is at most 0.75 us old. Both are within the 1.6 us of the interface document.
 
 Wrappers
 --------
@@ -277,7 +310,7 @@ Flip-flops are counted in the scan chains of the synthesized netlist at EDGE_FIF
 
 clk_bx rises with every third rising edge of clk_core. Both clocks are defined at their ports with no source latency, and a path between them is timed as an ordinary synchronous path with no exception. A path launched at a clk_bx edge is captured at the next clk_core edge, 8.3167 ns later, and checked for hold against the clk_core edge that coincides with the launch. The only such paths run from the trigger message registers into the clk_core part of trigger_unit, and no path runs from clk_core to clk_bx. Both clocks enter at the middle of the north edge, and the clk_bx tree is delayed to the mean arrival of clk_core (see Clock tree), so that the boundary needs few hold buffers. The chip may deliver either clock up to 0.25 ns after the other at every corner. Every clk_bx to clk_core register path therefore has at least 0.25 ns of hold slack and of setup slack at slow, typical and fast. In release 1.2 delay cells at the data pins of the capturing clk_core registers give the paths that fell short their hold slack (see Crossing ECO).
 
-clk_ro and pclk are asynchronous to every other clock. Every crossing passes through a two-stage synchronizer in the receiving clock, or is a data word that a handshake holds stable while a synchronized request qualifies it. Each crossing is bounded by set_max_delay of one clk_core period (8.3167 ns, and 50 ns in shift) with set_false_path -hold. No clock group is declared, so any path between unrelated clocks that is not in the table below is timed and fails.
+clk_ro and pclk are asynchronous to every other clock. Every crossing passes through a two-stage synchronizer in the receiving clock, or is a data word that a handshake holds stable while a synchronized request qualifies it. The exceptions name only the endpoints of the table below. A path from the launching clock to the D pin of a synchronizer's first stage, and a path from the sending registers of a qualified word (u_apb.config_send, u_apb.status_send) to the D pins of the registers that load it (u_apb.triggerless, offset, width and channel_mask in clk_core, the six counter copies in pclk), is bounded by set_max_delay of one clk_core period (8.3167 ns, and 50 ns in shift) with set_false_path -hold. No clock group is declared, so any other path between unrelated clocks is timed as a synchronous path, for setup against the nearest pair of edges that the timer finds and for hold at coincident edges. From clk_ro or pclk to clk_core and from clk_core to pclk those edges lie less than 0.1 ns apart, so such a path fails setup. From clk_core to clk_ro the nearest pair that the timer finds lies about 4.15 ns apart, so a path shorter than that passes timing, but sign-off's constrained check, which requires a bounded delay on every path between unrelated clocks, still fails it.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +333,7 @@ clk_ro and pclk are asynchronous to every other clock. Every crossing passes thr
      - u_derandomizer.u_hold_to_ro, u_derandomizer.u_hold_to_core
    * - pclk
      - clk_core
-     - configuration request toggle, and the 51-bit configuration word that it qualifies
+     - configuration request, and the 51-bit configuration word that it qualifies
      - u_apb.u_config_request
    * - clk_core
      - pclk
@@ -308,12 +341,16 @@ clk_ro and pclk are asynchronous to every other clock. Every crossing passes thr
      - u_apb.u_config_acknowledge
    * - clk_core
      - pclk
-     - status request toggle, and the 96-bit status word that it qualifies
+     - status request, and the 96-bit status word that it qualifies
      - u_apb.u_status_request
    * - pclk
      - clk_core
      - status acknowledge
      - u_apb.u_status_acknowledge
+   * - clk_core
+     - pclk
+     - rst_core_n as released by u_reset_core, for the pclk side of the status handshake
+     - u_apb.u_core_running
    * - reset ports
      - every clock
      - rst_core_n, rst_ro_n, presetn, and the AND of rst_core_n and rst_ro_n
@@ -321,7 +358,7 @@ clk_ro and pclk are asynchronous to every other clock. Every crossing passes thr
 
 The derandomizer's words cross in the SRAM array, written on port A in clk_core and read on port B in clk_ro. The macro has no timing arc between its ports, and the pointer synchronizers order the accesses as the interface document states under Requests that meet.
 
-Every clock has a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. Insertion delay, from the clock pin to every flip-flop and macro clock pin, is at most 2.7 ns at every corner and in both modes. Skew within each domain is at most 0.6 ns, apart from the pins of the skew schedule.
+Every clock has a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. Insertion delay, from the clock pin to every flip-flop and macro clock pin, is at most 2.7 ns at every corner and in both modes. Skew within each domain is at most 0.6 ns, apart from the pins of the skew schedule. Both are measured on the routed design with sign-off's extraction of each corner.
 
 Clock tree
 ~~~~~~~~~~
@@ -458,11 +495,11 @@ Every gate is a ``clock_gate`` (sg13g2_slgcp_1) whose test enable is scan_en, so
      - 3
    * - apb_regs, pclk
      - configuration word sent, status copy
-     - handshake idle, status load
+     - configuration capture, status load or rst_core_n seen low
      - 2
    * - apb_regs, clk_core
      - clk_core copy of the configuration, status word sent
-     - configuration load, handshake idle
+     - configuration load, status capture
      - 2
 
 At the chosen depth of 4 there are 228 gates, which clock 6,382 of the 8,577 flip-flops of all four clocks (the synthesized netlist of the trial placement).
@@ -479,19 +516,19 @@ All resets are active low and asserted asynchronously. Each ``reset_sync`` follo
      - Synchronizers
      - Clears
    * - rst_core_n
-     - u_reset_core (clk_core), u_reset_bx (clk_bx)
-     - every clk_core and clk_bx register that has a reset, including the coarse counters, the clk_core copy of the configuration and the clk_core side of both APB handshakes, and it starts the derandomizer reset
+     - u_reset_core (clk_core), u_reset_bx (clk_bx), then u_apb.u_core_running (pclk)
+     - every clk_core and clk_bx register that has a reset, including the coarse counters, the clk_core copy of the configuration and the clk_core side of both APB handshakes, through u_apb.u_core_running the pclk side of the status handshake and the pclk copy of the counters, and it starts the derandomizer reset
    * - rst_ro_n
      - u_reset_ro (clk_ro)
      - readout, and it starts the derandomizer reset
    * - presetn
      - u_reset_apb (pclk)
-     - APB registers and the pclk side of both APB handshakes
+     - APB registers and the pclk side of the configuration handshake
    * - derandomizer reset
      - u_derandomizer.u_run_core, u_derandomizer.u_run_ro, u_derandomizer.u_hold_to_core, u_derandomizer.u_hold_to_ro
      - both derandomizer pointers, synchronously, once both sides hold
 
-The derandomizer pointers, all derandomizer synchronizers and the two handshake data words have no reset, so that no reset clears a register that another domain reads. The derandomizer reset is synchronized into each clock on assertion as well as on release, and its steps are given under derandomizer.
+The derandomizer pointers, all derandomizer synchronizers and the two handshake data words have no reset, so that no reset clears a register that another domain reads. The pclk side of the status handshake has no asynchronous reset and is cleared synchronously, as under apb_regs. The derandomizer reset is synchronized into each clock on assertion as well as on release, and its steps are given under derandomizer.
 
 A reset must last until every clock that it clears has run three cycles and until every handshake that it starts has settled. The derandomizer handshake takes the longest of the internal steps. Times below are from the assertion, with each synchronizer step counted as three cycles of its clock (two stages and up to one cycle of phase).
 
@@ -522,18 +559,18 @@ Both pointers are cleared at most 74.85 ns after the assertion. Each hold also l
      - Need
    * - rst_core_n
      - clk_core 24.95 ns, clk_bx 74.85 ns
-     - derandomizer 74.85 ns, status copy taken by pclk after the request drops 3 x 50 = 150 ns
-     - 150 ns
+     - derandomizer 74.85 ns, pclk copy of the counters and status acknowledge cleared through u_apb.u_core_running 3 x 50 + 50 = 200 ns
+     - 200 ns
    * - rst_ro_n
      - clk_ro 37.43 ns
      - derandomizer 74.85 ns
      - 74.85 ns
    * - presetn
      - pclk 150 ns
-     - configuration request seen and acknowledged in clk_core 4 x 8.32 = 33.27 ns
+     - configuration request seen low and acknowledge lowered in clk_core 4 x 8.32 = 33.27 ns
      - 150 ns
 
-The minimum of 250 ns in the interface document exceeds the longest need by 100 ns, so one figure serves each reset alone and all of them together. The clocks must run during the reset, because the derandomizer pointers are cleared only by the handshake.
+The minimum of 250 ns in the interface document exceeds the longest need by 50 ns, so one figure serves each reset alone and all of them together. The clocks must run during the reset, because the derandomizer pointers are cleared only by the handshake and the pclk copy of the counters only at pclk edges.
 
 One reset released as the other is asserted
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -753,7 +790,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
      - 8.0%
      - the limit is under 8%
 
-The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. Only the touched clock nets are routed again, before the timing repairs.
+The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin, on the routed extraction scaled as sign-off reads the slow and fast corners (1.12 and 0.88 times its capacitance), and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. An SRAM branch that arrives more than 150 ps early has no buffer to give up, so its buffers take smaller sizes instead, from the pin back, wherever the slew at their loads stays within 0.18 ns at slow. A pin that is early by less than that is left alone, because a later SRAM clock takes time from the read path. Only the touched clock nets are routed again, before the timing repairs.
 
 Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no data-path repair. It gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells). Release 1.3 (the build of e075c21) has the clock trees of this section: every scheduled pin meets its figure within 150 ps at both corners (the SRAM clock pins -0.889 to -1.095 ns at slow), the fourth round delays 32 registers and sizes up four clock buffers, and the hold buffers take 0.96% (532 cells, 17 of them crossing delay cells).
 

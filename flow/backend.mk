@@ -45,7 +45,7 @@ ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef
 # the clock ECO first brings the scheduled pins to their plan on the routed clock nets, so that the repair
 # rounds see the clocks that sign-off will
 $(BUILD)/stamps/clock_eco: $(BUILD)/8_route.odb flow/eco.tcl flow/antenna.tcl flow/clock_eco.tcl flow/skew_schedule.txt \
-		scripts/measure_setup.tcl scripts/clock_arrival.tcl constraints/func.sdc FORCE
+		flow/scale_spef.py scripts/measure_setup.tcl scripts/clock_arrival.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/8_clock.odb: $(BUILD)/stamps/clock_eco
@@ -106,14 +106,23 @@ finish: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.gds
 $(eval $(call finish_stage,$(BUILD)))
 
 # clock, skew schedule and hold buffer figures
-# every script runs, on the final database with its extracted parasitics unless told otherwise, and the target
-# fails if any of them misses
+# every script runs, on the final database with sign-off's extraction of each corner unless told otherwise, and the
+# target fails if any of them misses. MEASURE_PARASITICS is a folder with one SPEF file a corner under the kit's
+# corner names, as sign-off writes them, or placement for estimates. An extraction older than the database
+# belongs to an earlier layout and is refused
 MEASURE_DB ?= $(FINAL)/9_final.odb
-MEASURE_PARASITICS ?= $(FINAL)/9_final.spef
+MEASURE_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 MEASURE := MEASURE_DB=$(MEASURE_DB) MEASURE_PARASITICS=$(MEASURE_PARASITICS) openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: measure
-measure: $(MEASURE_DB) $(filter-out placement,$(MEASURE_PARASITICS))
+measure: $(MEASURE_DB)
+	@if [ "$(MEASURE_PARASITICS)" != placement ]; then \
+		for corner in $(KIT_CORNER_slow) $(KIT_CORNER_typ) $(KIT_CORNER_fast); do \
+			spef=$(MEASURE_PARASITICS)/$$corner.spef; \
+			test -s $$spef || { echo "$$spef: no extraction from sign-off of $(MEASURE_DB)"; exit 1; }; \
+			test $$spef -nt $(MEASURE_DB) || { echo "$$spef: sign-off's extraction is older than $(MEASURE_DB)"; exit 1; }; \
+		done; \
+	fi
 	@mkdir -p $(FINAL)/reports
 	@rm -f $(FINAL)/reports/measure_clocks.txt $(FINAL)/reports/measure_schedule.txt
 	status=0; \
@@ -167,8 +176,9 @@ power-sources: $(FINAL)/9_final.odb
 # database. The sign-off command judges both configurations, every project check runs on the ECO's final database
 # and the hand-off views are written from it; all of them run even when one fails, and the target fails if any did.
 # The command's run on the flow's layout goes alongside the ECO, and its run on the ECO alongside the project checks. The
-# hand-off comes after the command's run on the ECO, since it copies the parasitics that the command extracts.
-# That run writes its main figures into runs/signoff.csv (--record); the flow's layout is held to its committed row
+# clock measurements and the hand-off come after the command's run on the ECO, since they read the parasitics that
+# the command extracts. That run writes its main figures into runs/signoff.csv (--record); the flow's layout is held
+# to its committed row
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish
@@ -177,7 +187,7 @@ signoff:
 	$(SIGNOFF) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco-finish || { echo "crossing ECO failed"; status=1; }; \
 	$(SIGNOFF_ECO) --record > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	for check in model-check assertion-checks assertion-check-faults bench-faults xcheck scan-shift measure check-floorplan antenna-strict; do \
+	for check in model-check assertion-checks assertion-check-faults bench-faults xcheck copy-check scan-shift check-floorplan antenna-strict; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL)/9_final.odb || { echo "project check $$check failed"; status=1; }; \
 	done; \
 	wait $$release || status=1; \
@@ -185,6 +195,7 @@ signoff:
 	$(MAKE) --no-print-directory crossing-window-faults || { echo "project check crossing-window-faults failed"; status=1; }; \
 	wait $$eco || status=1; \
 	cat $(ECO_BUILD)/logs/signoff.log; \
+	$(MAKE) --no-print-directory measure || { echo "project check measure failed"; status=1; }; \
 	for target in handoff handoff-check measure-crossing; do \
 		$(MAKE) --no-print-directory $$target || { echo "hand-off $$target failed"; status=1; }; \
 	done; \

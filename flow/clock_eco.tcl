@@ -7,8 +7,14 @@ set to $::env(ECO_TO)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # routed clock arrivals
-# read as the schedule check reads them: the extraction at nominal RC at slow and at fast, func constraints
-load_measured_design $build_dir/$from.odb func {slow fast} $build_dir/$from.spef
+# sign-off reads the nominal extraction at 1.12 times its capacitance at slow and 0.88 times at fast, so the pins
+# are judged on copies scaled the same way, with func constraints
+set parasitics {}
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 flow/scale_spef.py $build_dir/$from.spef $build_dir/${from}_$corner.spef $factor
+  dict set parasitics $corner $build_dir/${from}_$corner.spef
+}
+load_measured_design $build_dir/$from.odb func {slow fast} $parasitics
 set block [ord::get_db_block]
 set schedule [read_schedule flow/skew_schedule.txt]
 set tolerance 0.15
@@ -95,6 +101,18 @@ set edits 0
 # sram branches
 # the branch is a chain of buffers from a trunk driver; its last buffers are taken out, as many as bring the pin
 # nearest its plan at both corners, judged on the stage delays measured along that chain
+proc branch_of {term} {
+  set chain {}
+  set net [$term getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match *_branch_* [[$driver getInst] getName]]} break
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
 dict for {pin entry} $offsets {
   set inst [instance [file dirname $pin]]
   if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
@@ -105,14 +123,7 @@ dict for {pin entry} $offsets {
   set fast_miss [expr {$fast_offset - $fast_plan}]
   if {abs($slow_miss) <= $threshold && abs($fast_miss) <= $threshold} continue
   set term [$inst findITerm [file tail $pin]]
-  set chain {}
-  set net [$term getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match *_branch_* [[$driver getInst] getName]]} break
-    set chain [linsert $chain 0 [$driver getInst]]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  set chain [branch_of $term]
   if {[llength $chain] < 2} {
     utl::warn FLW 81 "$pin misses its plan by [format %+.3f $slow_miss] ns at slow but has no branch to shorten"
     continue
@@ -152,6 +163,66 @@ dict for {pin entry} $offsets {
   incr edits
   utl::info FLW 82 [format "%-44s %+.3f / %+.3f ns from plan at slow / fast; %d of %d branch buffers out, stage %.3f / %.3f" \
     $pin $slow_miss $fast_miss $best [llength $chain] $slow_stage $fast_stage]
+}
+
+# early sram branches
+# a branch that arrives more than the tolerance early has no buffer to give up, so its buffers take smaller sizes
+# instead, one at a time from the pin back, each the size that brings the pin nearest its plan at both corners.
+# A pin early within the tolerance is left as it is, because a later SRAM clock takes time from the read path. A
+# size that leaves more than 0.18 ns of slew at slow on a load of the buffer, about 135 ps at typical, is not taken
+set slew_limit 0.18
+set sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+dict for {pin entry} $offsets {
+  set inst [instance [file dirname $pin]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set clock [dict get $entry clock]
+  lassign [dict get $entry slow] slow_offset slow_plan
+  lassign [dict get $entry fast] fast_offset fast_plan
+  set slow_miss [expr {$slow_offset - $slow_plan}]
+  set fast_miss [expr {$fast_offset - $fast_plan}]
+  if {min($slow_miss, $fast_miss) >= -$tolerance} continue
+  set first_miss [list $slow_miss $fast_miss]
+  set resized {}
+  foreach buffer [lreverse [branch_of [$inst findITerm [file tail $pin]]]] {
+    if {max(abs($slow_miss), abs($fast_miss)) <= $threshold} break
+    set original [$buffer getMaster]
+    set index [lsearch $sizes [$original getName]]
+    if {$index < 0} continue
+    set slow_start [arrival $pin $clock slow]
+    set fast_start [arrival $pin $clock fast]
+    set best [list $original $slow_miss $fast_miss]
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set slow_try [expr {$slow_miss + [arrival $pin $clock slow] - $slow_start}]
+      set fast_try [expr {$fast_miss + [arrival $pin $clock fast] - $fast_start}]
+      set slew 0.0
+      foreach load [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set slew [expr {max($slew, [get_property [sta::find_pin [pin_name $load]] slew_max])}]
+        }
+      }
+      if {$slew <= $slew_limit && max(abs($slow_try), abs($fast_try)) < max(abs([lindex $best 1]), abs([lindex $best 2]))} {
+        set best [list [$buffer getMaster] $slow_try $fast_try]
+      }
+    }
+    lassign $best master slow_miss fast_miss
+    $buffer swapMaster $master
+    if {$master ne $original} {
+      foreach name {A X} {
+        set net [[$buffer findITerm $name] getNet]
+        dict set touched [$net getName] $net
+      }
+      lappend resized "[$buffer getName] [$master getName]"
+    }
+  }
+  if {![llength $resized]} {
+    utl::warn FLW 88 [format "%s arrives %+.3f / %+.3f ns from plan at slow / fast, and no smaller branch buffer helps" \
+      $pin {*}$first_miss]
+    continue
+  }
+  incr edits
+  utl::info FLW 87 [format "%-44s %+.3f / %+.3f ns from plan at slow / fast, now %+.3f / %+.3f; %s" $pin {*}$first_miss \
+    $slow_miss $fast_miss [join $resized ", "]]
 }
 
 # late scheduled registers

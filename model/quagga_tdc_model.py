@@ -202,8 +202,9 @@ def retirement_reference(now, unfinished, config):
     matcher has not finished, oldest first."""
     if unfinished:
         oldest = unfinished[0]
-        if now - oldest.cycle >= EVENT_AGE_LIMIT:
-            return config.coarse_at(now - EVENT_AGE_LIMIT - config.offset)
+        age = now - oldest.cycle
+        if age >= EVENT_AGE_LIMIT:
+            return config.coarse_at(oldest.start + age - EVENT_AGE_LIMIT)
         return config.coarse_at(oldest.start)
     span = SLICE_CYCLES if config.triggerless else config.offset
     return config.coarse_at(now - RETIRE_MARGIN - span)

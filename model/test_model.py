@@ -65,10 +65,13 @@ def bank_order():
     return failures
 
 
-def retention(config, accepts, finished, writes, cycles):
-    """Runs the retirement rule over a bank; yields (now, retained lead cycles)."""
+def retention(config, accepts, finished, writes, cycles, change=None):
+    """Runs the retirement rule over a bank, with the configuration of change = (cycle, config) from that
+    cycle on; yields (now, retained lead cycles)."""
     bank = []
     for now in range(cycles):
+        if change and now == change[0]:
+            config = change[1]
         bank += [lead for lead, write in writes if write == now]
         unfinished = [accept for accept in accepts if accept.cycle <= now < finished[accept.cycle]]
         reference = model.retirement_reference(now, unfinished, config)
@@ -119,6 +122,25 @@ def queued_accepts():
     return failures
 
 
+def aged_accept_offset():
+    # accept A at 1000 with OFFSET 638 waits aged until 1900; B at 1060, with the same offset, needs hit 430 until
+    # it ages at 1828. From 1100 the offset in force is 300, or triggerless mode has begun.
+    before = model.Config(offset=638, width=105)
+    accepts = [model.Accept(1000, 362, 467, 0, 0), model.Accept(1060, 422, 527, 1, 0)]
+    writes = [(430, 433)]
+    failures = []
+    for config in (model.Config(offset=300, width=105), model.Config(offset=638, width=105, triggerless=True)):
+        mode = "triggerless" if config.triggerless else f"offset {config.offset}"
+        for now, bank in retention(before, accepts, {1000: 1900, 1060: 1905}, writes, 2000, (1100, config)):
+            if 433 < now < 1828 and 430 not in bank:
+                failures.append(f"{mode}: hit 430 retired at cycle {now} while B needs it")
+                break
+        span = model.SLICE_CYCLES if config.triggerless else config.offset
+        if not model.signed12(config.coarse_at(1800 - model.EVENT_AGE_LIMIT - span) - 430) > 0:
+            failures.append(f"{mode}: a reference by the offset in force keeps hit 430, so the case proves nothing")
+    return failures
+
+
 def bank_envelope():
     failures = []
     # half a hit per cycle, offset 900, width 40: the envelope lies between accepts every 46 and 47 clk_bx cycles
@@ -165,8 +187,8 @@ def release_sweep():
     return failures
 
 
-CHECKS = [case_files, timeout_band, modular_window, bank_order, stalled_search, queued_accepts, bank_envelope,
-          release_sweep]
+CHECKS = [case_files, timeout_band, modular_window, bank_order, stalled_search, queued_accepts, aged_accept_offset,
+          bank_envelope, release_sweep]
 
 
 def main():

@@ -168,11 +168,13 @@ module apb_regs (
     end
 
     // configuration handshake, pclk side
-    // the word sent has no reset, so a presetn during a copy leaves it unchanged while clk_core may load it
+    // the word is taken one cycle before the request rises, and presetn clears the taken flag, so a word that may
+    // have been sampled while the bank was being cleared is never requested
+    logic        config_capture;
+    logic        config_taken;
     logic        config_request;
     logic        config_acknowledge;
     logic        config_acknowledge_sync;
-    logic        config_idle;
     logic        config_send_clk;
     logic [50:0] config_send;
 
@@ -183,20 +185,21 @@ module apb_regs (
         .q(config_acknowledge_sync)
     );
 
-    assign config_idle = (config_request == config_acknowledge_sync);
-
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin
+            config_capture <= 1'b0;
+            config_taken <= 1'b0;
             config_request <= 1'b0;
-        end else if (config_idle) begin
-            config_request <= ~config_request;
+        end else begin
+            config_capture <= ~config_capture & ~config_taken & ~config_request & ~config_acknowledge_sync;
+            config_taken <= config_capture | (config_taken & ~config_acknowledge_sync);
+            config_request <= config_taken & ~config_acknowledge_sync;
         end
     end
 
-    // hold the copy while in reset: the receiver may still be loading the previous one
     clock_gate u_gate_config_send (
         .clk(pclk),
-        .enable(config_idle & presetn),
+        .enable(config_capture),
         .scan_en(scan_en),
         .gated_clk(config_send_clk)
     );
@@ -217,7 +220,7 @@ module apb_regs (
         .q(config_request_sync)
     );
 
-    assign config_load = (config_request_sync != config_acknowledge);
+    assign config_load = config_request_sync & ~config_acknowledge;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -298,11 +301,12 @@ module apb_regs (
     end
 
     // status handshake, clk_core side
-    // the word sent has no reset, for the same reason as the configuration word
+    // taken and requested in two steps, as the configuration word is
+    logic        status_capture;
+    logic        status_taken;
     logic        status_request;
     logic        status_acknowledge;
     logic        status_acknowledge_sync;
-    logic        status_idle;
     logic        status_send_clk;
     logic [95:0] status_send;
 
@@ -313,19 +317,21 @@ module apb_regs (
         .q(status_acknowledge_sync)
     );
 
-    assign status_idle = (status_request == status_acknowledge_sync);
-
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            status_capture <= 1'b0;
+            status_taken <= 1'b0;
             status_request <= 1'b0;
-        end else if (status_idle) begin
-            status_request <= ~status_request;
+        end else begin
+            status_capture <= ~status_capture & ~status_taken & ~status_request & ~status_acknowledge_sync;
+            status_taken <= status_capture | (status_taken & ~status_acknowledge_sync);
+            status_request <= status_taken & ~status_acknowledge_sync;
         end
     end
 
     clock_gate u_gate_status_send (
         .clk(clk_core),
-        .enable(status_idle & rst_core_n),
+        .enable(status_capture),
         .scan_en(scan_en),
         .gated_clk(status_send_clk)
     );
@@ -336,36 +342,47 @@ module apb_regs (
     end
 
     // status handshake, pclk side
+    // this side follows rst_core_n, synchronized into pclk, and has no asynchronous reset: presetn leaves the
+    // counters readable, and a reset edge can never cut a load of the copy short
+    logic core_running;
     logic status_request_sync;
     logic status_load;
     logic status_copy_clk;
 
+    sync_2ff u_core_running (
+        .clk(pclk),
+        .rst_n(1'b1),
+        .d(rst_core_n),
+        .q(core_running)
+    );
+
     sync_2ff u_status_request (
         .clk(pclk),
-        .rst_n(presetn),
+        .rst_n(1'b1),
         .d(status_request),
         .q(status_request_sync)
     );
 
-    assign status_load = (status_request_sync != status_acknowledge);
+    assign status_load = status_request_sync & ~status_acknowledge;
 
-    always_ff @(posedge pclk or negedge presetn) begin
-        if (!presetn) begin
+    always_ff @(posedge pclk) begin
+        if (!core_running) begin
             status_acknowledge <= 1'b0;
         end else begin
             status_acknowledge <= status_request_sync;
         end
     end
 
+    // open while clk_core is in reset, so that the clear below sees clock edges
     clock_gate u_gate_status_copy (
         .clk(pclk),
-        .enable(status_load | ~presetn),
+        .enable(status_load | ~core_running),
         .scan_en(scan_en),
         .gated_clk(status_copy_clk)
     );
 
-    always_ff @(posedge status_copy_clk or negedge presetn) begin
-        if (!presetn) begin
+    always_ff @(posedge status_copy_clk) begin
+        if (!core_running) begin
             accepts <= '0;
             accepts_dropped <= '0;
             edges_lost_count <= '0;

@@ -371,7 +371,11 @@ module matcher
 
     assign window_offset = triggerless ? 12'(SLICE_CYCLES) : {2'b00, offset};
     assign idle_reference = coarse + 12'(1 - RETIRE_MARGIN) - window_offset;
-    assign aged_reference = coarse + 12'(1 - EVENT_AGE_LIMIT) - window_offset;
+
+    // an aged accept retires against start + age - EVENT_AGE_LIMIT, with its own offset, because the offset in
+    // force can be below that of the accepts queued behind it. In the cycle that loads an aged accept the
+    // reference stays where it is, which keeps the queue's start and age base out of this sum.
+    assign aged_reference = load ? reference : coarse + current_start - age_base;
     assign current_valid_next = load | (current_valid & ~finish);
     assign aged_next = load ? source_aged : (current_valid & ~finish & (aged | ~negative(coarse - age_base)));
     assign start_next = load ? source_start : current_start;

@@ -10,9 +10,29 @@ set corner_views {
 }
 
 # design at its corners
-# parasitics are a SPEF file read at every corner, or the word placement for estimates from the placed cells,
-# which are made once the constraints have propagated the clocks
+# parasitics are one SPEF file a corner, or the word placement for estimates from the placed cells, which are
+# made once the constraints have propagated the clocks. A folder holds sign-off's extraction, one file a corner
+# under the kit's corner name, and a single file serves a single corner only
+proc corner_parasitics {parasitics corners} {
+  if {$parasitics eq "placement" || [llength $parasitics] > 1} {
+    return $parasitics
+  }
+  if {[file isdirectory $parasitics]} {
+    set files {}
+    foreach corner $corners {
+      dict set files $corner $parasitics/[lindex [dict get $::corner_views $corner] 0].spef
+    }
+    return $files
+  }
+  if {[llength $corners] != 1} {
+    puts "MEASUREMENT FAILED: $parasitics is one SPEF file for the corners $corners"
+    exit 1
+  }
+  return [list [lindex $corners 0] $parasitics]
+}
+
 proc load_measured_design {database mode corners parasitics} {
+  set parasitics [corner_parasitics $parasitics $corners]
   define_corners {*}$corners
   foreach corner $corners {
     lassign [dict get $::corner_views $corner] cells sram
@@ -22,7 +42,12 @@ proc load_measured_design {database mode corners parasitics} {
   read_db $database
   if {$parasitics ne "placement"} {
     foreach corner $corners {
-      read_spef -corner $corner $parasitics
+      set file [expr {[dict exists $parasitics $corner] ? [dict get $parasitics $corner] : "(none)"}]
+      if {![file isfile $file]} {
+        puts "MEASUREMENT FAILED: no SPEF file $file for the $corner corner"
+        exit 1
+      }
+      read_spef -corner $corner $file
     }
   }
   set ::clock_tree_built 1

@@ -82,7 +82,7 @@ u_derandomizer.u_hold_to_core, so that a side clears its pointer only while the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.config_request"]
-reason = "configuration request toggle into clk_core through u_apb.u_config_request"
+reason = "four-phase configuration request into clk_core through u_apb.u_config_request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,14 +92,15 @@ reason = "configuration acknowledge back into pclk through u_apb.u_config_acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.config_send"]
-reason = """51-bit configuration word, held by pclk from the request toggle until the acknowledge returns. The clk_core \
-copy loads it only through u_apb.u_gate_config_core, which the synchronized request enables."""
+reason = """51-bit configuration word, taken by pclk one cycle before the request rises and held until the acknowledge \
+has fallen again. The clk_core copy loads it only through u_apb.u_gate_config_core, which the synchronized request \
+enables."""
 
 # status copy, clk_core to pclk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.status_request"]
-reason = "status request toggle into pclk through u_apb.u_status_request"
+reason = "four-phase status request into pclk through u_apb.u_status_request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,8 +110,18 @@ reason = "status acknowledge back into clk_core through u_apb.u_status_acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.status_send"]
-reason = """96-bit counter word, held by clk_core from the request toggle until the acknowledge returns. The pclk copy \
-loads it only through u_apb.u_gate_status_copy, which the synchronized request enables."""
+reason = """96-bit counter word, taken by clk_core one cycle before the request rises and held until the acknowledge \
+has fallen again. The pclk copy loads it only through u_apb.u_gate_status_copy, which the synchronized request \
+enables."""
+
+# rst_core_n into pclk for the status copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.second_stage"]
+modes = ["func"]
+reason = """the released rst_core_n enters pclk through u_apb.u_core_running, which has no reset, so that the pclk side \
+of the status handshake and the counter copy are cleared synchronously and presetn leaves them alone. In shift, \
+scan_mode passes the rst_core_n pin instead, which the shift entry of the resets covers."""
 
 # workload power at typical: 10% below release 1.2.1's 37.31 mW, from the clock network's share
 [[goal]]

@@ -397,6 +397,7 @@
 
   // presetn alone
   task automatic test_reset_apb();
+    bit [31:0] data;
     start_run();
     check_register_map();
     set_window(150, 30);
@@ -442,6 +443,13 @@
     check_channel_seen(3);
     check_channel_seen(17);
     check_counters(0, 0, 0, 0, 0);
+
+    // counters read back to back from the first access after presetn alone
+    pulse_resets(1'b0, 1'b0, 1'b1, 270.0);
+    for (int i = 1; i <= 6; i++) begin
+      apb_read(ADDRESS_ACCEPTS, data);
+      expect_counter($sformatf("ACCEPTS in read %0d after presetn", i), int'(data), int'(accepts_in_epoch));
+    end
   endtask
 
   function automatic void check_channel_seen(int c);
@@ -758,6 +766,7 @@
     int index_b;
     int dropped;
     int busiest;
+    int timed_out;
     counters_t value;
     start_run();
 
@@ -866,6 +875,38 @@
     if (accepts[index_a].receive_time - accepts[index_a].capture_time < 1000 * 2 * RO_PERIOD_NS)
       fail("the derandomizer was not full when the two accepts came");
     check_counters(dropped, value.edges_lost, 0, value.events_timed_out, 0);
+
+    // aged accept ahead of a queued one while OFFSET falls. The last accept that fills the derandomizer ages
+    // while its search waits for room, and the accept queued behind it, with the higher offset, must still
+    // get every hit of its window.
+    set_window(500, 60);
+    traffic_start(ALL_CHANNELS);
+    #(COPY_NS);
+    wait_core(400);
+    allowed_errors = 5'b00001;
+    timed_out = frames_with_error(15, core_epoch);
+    ready_mode = 0;
+    words = 0;
+    while (words < 1024 + 24) begin
+      b = plan_accept(15);
+      wait_accept(b, index_a);
+      words += hits_in_window(accepts[index_a].capture_edge, 500, 60) + 2;
+    end
+    b = plan_accept(150);
+    traffic_stop(ALL_CHANNELS);
+    wait_accept(b, index_b);
+    set_window(20, 60);
+    wait_until_core_edge(accepts[index_a].capture_edge + EVENT_AGE_LIMIT + 150);
+    ready_mode = 1;
+    drain(80000.0);
+    note($sformatf("aged accept ahead: %0d frames at the age limit, the queued accept got %0d hit words and was received %0.1f us after its capture",
+                   frames_with_error(15, core_epoch) - timed_out, accepts[index_b].words - 2,
+                   (accepts[index_b].receive_time - accepts[index_b].capture_time) / 1000.0));
+    if (frames_with_error(15, core_epoch) == timed_out) fail("bench: no accept ahead of the queued one reached the age limit");
+    if (accepts[index_b].errors[0]) fail("bench: the queued accept reached the age limit, so its hits were optional");
+    if (accepts[index_b].words < 3) fail("the queued accept's window held no hit");
+    allowed_errors = 5'b00000;
+    check_counters(dropped, value.edges_lost, 0, frames_with_error(15, core_epoch), 0);
   endtask
 
   task automatic run_test();

@@ -50,6 +50,55 @@ set_input_delay -clock clk_core -max 3.3 [get_ports hit_*]
 set_input_delay -clock clk_core -min 0.0 [get_ports hit_*]
 check_constrained
 
+# paths between unrelated clocks that end outside the crossing table
+# the data pin of a register is moved onto the output of a register of another clock, and the new path must be
+# timed: its setup check covered by no set_max_delay, and a hold check. The pin then goes back to its own net
+proc register_pin {pattern} {
+  set pins [get_pins $pattern]
+  if {[llength $pins] != 1} {
+    puts "FAULT MISSED: $pattern matches [llength $pins] pins"
+    exit 1
+  }
+  return [sta::sta_to_db_pin $pins]
+}
+
+# a path end lives only until the next search, so each is read at once
+proc crossing_timing {launch capture} {
+  set setup [find_timing_paths -from [get_pins $launch/CLK] -to [get_pins $capture/D] -path_delay max]
+  if {![llength $setup] || [$setup is_path_delay]} {
+    return "no setup check of its own"
+  }
+  set setup_slack [sta::time_sta_ui [$setup slack]]
+  set hold [find_timing_paths -from [get_pins $launch/CLK] -to [get_pins $capture/D] -path_delay min]
+  if {![llength $hold]} {
+    return "no hold check"
+  }
+  return [format "setup slack %.3f ns, hold slack %.3f ns" $setup_slack [sta::time_sta_ui [$hold slack]]]
+}
+
+foreach {clocks launch capture} {
+  {clk_core clk_ro} {u_derandomizer.write_gray[0]*} {u_readout.second_half*}
+  {clk_ro clk_core} {u_readout.second_half*} {u_apb.accepts_core[0]*}
+  {pclk clk_core} {u_apb.mask[0]*} {u_apb.accepts_core[0]*}
+  {pclk clk_core} {u_apb.window_offset[0]*} {u_apb.offset[0]*}
+  {clk_core pclk} {u_apb.accepts_core[0]*} {u_apb.apb_prdata[0]*}
+  {clk_core pclk} {u_apb.accepts_core[0]*} {u_apb.accepts[0]*}
+} {
+  set output [register_pin $launch/Q]
+  set input [register_pin $capture/D]
+  set net [$input getNet]
+  $input disconnect
+  $input connect [$output getNet]
+  set result [crossing_timing $launch $capture]
+  $input disconnect
+  $input connect $net
+  if {![string match "setup slack*" $result]} {
+    puts "FAULT MISSED: the path from $launch to $capture has $result"
+    exit 1
+  }
+  puts "timed crossing [join $clocks { to }] from $launch to $capture: $result"
+}
+
 # an L1 bank mirrored about its vertical axis
 set inst [macro {gen_group\[2\].u_l1_bank.*}]
 lassign [$inst getLocation] x y
