@@ -1,7 +1,7 @@
 Quagga-TDC design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across clock boundaries and corners, and the hazards of the data path. Only faults that could be shown with a failing case were kept. The first review gave rows R1 to R11. A second review of the revised plan, aimed at the L1 retirement, pairing, framing and reset rules, gave rows S1 to S5. Rows W1 and W2 are the two weaknesses that release 1.2 left open and release 1.2.1 specified and tested, and row W3 is a fault of the testbench found on the way. Each fix stands in the Quagga-TDC specification or the interface document.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across clock boundaries and corners, and the hazards of the data path. Only faults that could be shown with a failing case were kept. The first review gave rows R1 to R11. A second review of the revised plan, aimed at the L1 retirement, pairing, framing and reset rules, gave rows S1 to S5. Rows W1 and W2 are the two weaknesses that release 1.2 left open and release 1.2.1 specified and tested, and row W3 is a fault of the testbench found on the way. Rows X1 to X5 are five faults of release 1.3, mended in release 1.4 (run record Faults of release 1.3). Each fix stands in the Quagga-TDC specification or the interface document.
 
 Severity is high for a fault that loses or corrupts data without a flag, or that misses an exit criterion, and medium for one that fails a measurement or leaves too little margin.
 
@@ -135,6 +135,36 @@ Review findings
      - The old offset is noted only when the write completes, with its end 1.6 us later.
      - every run that writes WINDOW (reset_core_apb, reset_sweep, overlap, gap_overflow, rate, reset_release, review_cases)
      - Fixed at 685d864, and every run passes with the fix. The rate run's windows at an offset of 900 were found complete only with it.
+   * - X1
+     - An aged accept retired against the OFFSET in force, not its own. With WINDOW at OFFSET 638, presetn brought OFFSET back to 300 while accept A (window start 2586) aged waiting for room, and the reference passed the window start 2646 of accept B queued behind it, whose frame then came out with no hit and no error bit. A WINDOW write that lowers OFFSET and a switch between the modes do the same.
+     - high
+     - An aged accept's reference start is its own start + age - EVENT_AGE_LIMIT, in the RTL, the reference model and the specification.
+     - review_cases run, aged-accept phase (OFFSET 500 written down to 20 behind an accept aged by a stalled readout); model check aged_accept_offset
+     - Run and model check pass (commit a7c1ab4). Both failed on release 1.3's matcher and model. The presetn and mode-switch cases are checked by the model only.
+   * - X2
+     - presetn cleared the pclk copy of the counters, so ACCEPTS read 0 in the first reads after presetn alone and the count only in later ones.
+     - medium
+     - The pclk copy has no asynchronous reset. It follows rst_core_n through the synchronizer u_apb.u_core_running and is cleared synchronously while that shows rst_core_n low.
+     - reset_core_apb run (presetn held 270 ns, then six back-to-back reads of ACCEPTS after 41 accepts)
+     - Run passes (commit a7c1ab4). It failed on release 1.3's apb_regs.
+   * - X3
+     - A reset asserted at the edge that took a copy's word could hand the other clock a word that mixed old and reset bits, since the two-phase request was cleared by the same reset and so became a new request. A WINDOW of OFFSET 0x0FF against the reset value 0x12C could reach clk_core as 0x1FF or 0x02C.
+     - high
+     - Both copies are four-phase, with the word taken one cycle before the request and a taken flag that the sender's reset clears, so a reset never makes a copy.
+     - make copy-check (resets at 36 offsets around each copy edge, with mixed words injected into the reset-free word registers) and its planted fault (make copy-check-faults)
+     - Check passes (commit a7c1ab4). It failed on release 1.3's apb_regs on both copies. It is a zero-delay model with an assumed aperture, not a timing proof.
+   * - X4
+     - The exceptions between asynchronous clocks covered whole clock pairs, so a new path between clk_core and clk_ro, or between pclk and clk_core, would have passed as a bounded path with no hold check.
+     - medium
+     - Each exception ends only at a synchronizer first stage or at a register that loads a qualified word.
+     - make check-constraint-faults (six planted paths between those clocks, each required to be timed); sign-off's constrained and exceptions checks
+     - Planted paths are timed (commit a7c1ab4). The fault case failed on release 1.3's constraints.
+   * - X5
+     - Insertion delay, skew and scheduled arrivals were measured, and the SRAM branches trimmed, on the nominal extraction at every corner, while sign-off reads the slow corner at 1.12 times the capacitance. On that reading u_derandomizer.u_sram0.u_macro/A_CLK of release 1.3's routed database lies 172 ps early against its plan, outside the 150 ps tolerance.
+     - medium
+     - make measure reads sign-off's extraction of each corner, and the clock ECO judges the pins on copies scaled as sign-off reads them and can move an early SRAM pin later by smaller branch buffers.
+     - make measure in make signoff, after the sign-off run of the configuration that it measures; make measure-faults
+     - RELEASE_1_4_MEASURE
 
 Known weaknesses
 ----------------

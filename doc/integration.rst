@@ -309,7 +309,7 @@ Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i r
      - Flip-flops
    * - 0 to 4
      - clk_core
-     - 1,647 each
+     - 1,647 (chains 0, 1 and 3) or 1,648 (chains 2 and 4)
    * - 5
      - clk_bx
      - 17
@@ -318,7 +318,7 @@ Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i r
      - 85
    * - 7
      - pclk
-     - 240
+     - 244
 
 The clock-tree stage (``make cts``) writes the chain lengths into reports/scan_chains.txt of the build, and the order of the flip-flops in every chain, from scan_in to scan_out, into scan_chains.txt. No chain ends on a synchronizer stage, so every scan_out is driven by a flip-flop of its own chain's clock.
 

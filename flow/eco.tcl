@@ -183,19 +183,20 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 
 # slew, capacitance and fanout, then setup and hold
 set fixed [fixed_masters]
+repair_design -slew_margin 10 -cap_margin 10
 if {![info exists ::env(ECO_USEFUL_SKEW)]} {
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
 
 # useful skew
 # in the last round the setup misses are mended at the capturing register's clock pin instead of on the data
-# path, and the round makes no data-path repair: in the build of 43f4c4f each round's repair came back from the
-# router up to 0.13 ns worse than its estimate (-0.141, -0.028, -0.133 ns over three rounds), on 7.4 ns paths
-# between regions whose trees differ by up to 0.24 ns. A buffer between the pin and its leaf net delays the
-# capture of every register under ECO_USEFUL_SKEW of setup slack; it stays only where the register's hold at
-# every corner and the setup of the paths that it launches keep 0.05 ns
+# path, and the round makes no setup repair on the data path: in the build of 43f4c4f each round's repair came
+# back from the router up to 0.13 ns worse than its estimate (-0.141, -0.028, -0.133 ns over three rounds), on
+# 7.4 ns paths between regions whose trees differ by up to 0.24 ns. A buffer between the pin and its leaf net
+# delays the capture of every register under ECO_USEFUL_SKEW of setup slack; it stays only where the register's
+# hold at every corner and the setup of the paths that it launches keep 0.05 ns. The electrical limits are
+# repaired in this round too, and hold once the clocks are delayed
 if {[info exists ::env(ECO_USEFUL_SKEW)]} {
   source scripts/clock_arrival.tcl
   set goal $::env(ECO_USEFUL_SKEW)
@@ -218,9 +219,13 @@ if {[info exists ::env(ECO_USEFUL_SKEW)]} {
       [worst_slack -from [sta::find_pin $register/CLK] -path_delay max -corner slow -group_path_count 20]]
   }
   set endpoints {}
+  set gates {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $goal] {
     set pin [get_full_name [get_property $path endpoint]]
+    if {[string match */GATE $pin]} {
+      dict set gates [file dirname $pin] [get_property $path slack]
+    }
     if {![string match */D $pin]} continue
     dict set endpoints [file dirname $pin] [get_property $path slack]
   }
@@ -266,6 +271,109 @@ if {[info exists ::env(ECO_USEFUL_SKEW)]} {
     incr index
   }
   utl::info FLW 127 "$index registers take a delayed clock for setup"
+
+  # clock gates
+  # an enable that misses the gate's setup is mended the same way at the gate's clock pin, which delays every
+  # register behind the gate as well. The delay stays only where the enable's hold and the setup of the paths that
+  # those registers launch keep 0.05 ns and the hold of their inputs keeps -0.5 ns at every corner, since the hold
+  # repair below then mends those inputs: in the build of a7c1ab4 the 34 registers behind a matcher output gate
+  # kept 0.05 ns of hold while its enable missed setup by 0.31 ns
+  proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal] && [$term getIoType] ne "INPUT"} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_antenna* [$master getName]]} {
+          continue
+        } elseif {[$master isBlock]} {
+          return {}
+        } elseif {[$master isSequential]} {
+          lappend registers $inst
+        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } else {
+          return {}
+        }
+      }
+    }
+    return $registers
+  }
+  proc gate_margins {gate registers} {
+    set enable [sta::find_pin $gate/GATE]
+    set hold 1e9
+    foreach corner {slow typ fast} {
+      set hold [expr {min($hold, [worst_slack -to $enable -path_delay min -corner $corner])}]
+    }
+    set register_hold 1e9
+    set launch 1e9
+    foreach inst $registers {
+      set register [string map {\\ {}} [$inst getName]]
+      set inputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] ne "CLK"} {
+          lappend inputs [sta::find_pin $register/[[$term getMTerm] getName]]
+        }
+      }
+      foreach corner {slow typ fast} {
+        set register_hold [expr {min($register_hold, [worst_slack -to $inputs -path_delay min -corner $corner])}]
+      }
+      set launch [expr {min($launch, [worst_slack -from [sta::find_pin $register/CLK] -path_delay max -corner slow \
+        -group_path_count 20])}]
+    }
+    return [list [worst_slack -to $enable -path_delay max -corner slow] $hold $register_hold $launch]
+  }
+  set gate_cells [concat $skew_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+  set gate_count 0
+  dict for {gate slack} $gates {
+    set inst [[sta::sta_to_db_pin [sta::find_pin $gate/GATE]] getInst]
+    set registers [gated_registers $inst]
+    if {![llength $registers]} {
+      utl::warn FLW 128 [format "%s: enable setup %.3f ns at slow, and the gate clocks more than registers" $gate $slack]
+      continue
+    }
+    lassign [gate_margins $gate $registers] setup hold register_hold launch
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_cells 0]] useful_skew_$index]
+    set cell_net [odb::dbNet_create $block useful_skew_net_$index]
+    $cell_net setSigType CLOCK
+    $clock_pin disconnect
+    [$cell findITerm A] connect $leaf
+    [$cell findITerm X] connect $cell_net
+    $clock_pin connect $cell_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set kept ""
+    foreach master $gate_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      lassign [gate_margins $gate $registers] new_setup new_hold new_register_hold new_launch
+      if {$new_hold < 0.05 || $new_register_hold < -0.5 || $new_launch < 0.05} break
+      set kept $master
+      if {$new_setup >= $goal} break
+    }
+    if {$kept eq ""} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $cell_net
+      utl::warn FLW 126 [format "%s: setup %.3f ns at slow, no clock delay keeps its hold (%.3f, registers %.3f) and launch (%.3f)" \
+        $gate $setup $hold $register_hold $launch]
+      continue
+    }
+    $cell swapMaster [[ord::get_db] findMaster $kept]
+    lassign [gate_margins $gate $registers] new_setup new_hold new_register_hold new_launch
+    utl::info FLW 129 [format "%s (%d registers): %s delays its clock; setup %.3f -> %.3f, hold %.3f -> %.3f, registers %.3f -> %.3f, launch %.3f -> %.3f ns" \
+      $gate [llength $registers] $kept $setup $new_setup $hold $new_hold $register_hold $new_register_hold $launch $new_launch]
+    incr index
+    incr gate_count
+  }
+  utl::info FLW 130 "$gate_count clock gates take a delayed clock for setup"
+  repair_timing -hold -hold_margin 0.05 -verbose
 }
 restore_fixed_masters $fixed
 

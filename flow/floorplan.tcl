@@ -57,27 +57,18 @@ puts $report [format "%-36s %8d %29.1f" macros [dict get $unbuffered macros] [di
 close $report
 
 # outline
-# core area = (cell area + macro area) / 0.53 at 2.2:1, unless the macro row needs a wider core; the cell area is
-# the synthesized one without ABC buffers, before the ties are split
+# frozen with the RTL: the core that core area = (cell area + macro area) / 0.53 at 2.2:1 gave for the frozen
+# netlist, on the site and row grid. A later netlist keeps it, and the summary gives the formula's core for it
 set cell_area [expr {[dict get $synthesized area] - [dict get $synthesized buffer_area]}]
 set macro_area [dict get $unbuffered macro_area]
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set core_target [expr {($cell_area + $macro_area) / 0.53}]
-set core_width [expr {sqrt($core_target * 2.2)}]
-set core_height [expr {$core_target / $core_width}]
-set row_width [expr {3 * $macro_width + 2 * 120.0}]
-set widened 0
-if {$core_width < 2300.0} {
-  set core_width 2300.0
-  set widened 1
-}
-
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width 2518.56
+set core_height 1145.34
 
 # no power ring, so the die margin only keeps the pins clear of the rows; both margins sit on the track grid
 set margin_x 9.60
@@ -197,9 +188,6 @@ puts $summary [format "column gaps        %8.2f um" [expr {($core_width - 3 * $m
 puts $summary [format "channel            %8.2f um" [expr {$upper_y - $lower_y - $macro_height}]]
 puts $summary [format "south band         %8.2f um" [expr {$lower_y - $core_y0}]]
 puts $summary [format "north band         %8.2f um" [expr {$core_y1 - $upper_y - $macro_height}]]
-if {$widened} {
-  puts $summary "the macro row of [format %.2f $row_width] um set the core width"
-}
 close $summary
 puts [exec cat $build_dir/reports/floorplan.txt]
 

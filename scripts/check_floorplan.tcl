@@ -35,8 +35,8 @@ set core_height [expr {$core_y1 - $core_y0}]
 set die [$block getDieArea]
 
 # utilization
-# the outline must follow from the synthesized cell area, less ABC buffers: (cells + macros) / 0.53 at 2.2:1, with
-# the core widened to the 2,300 um macro row where the formula falls short
+# the outline is the frozen one, 2,518.56 x 1,145.34 um of core, which (cells + macros) / 0.53 at 2.2:1 gave for the
+# frozen netlist; the starting utilization of the current netlist, less ABC buffers, is reported beside it
 set cell_area 0.0
 set macro_area 0.0
 set stat [open $synth_stat]
@@ -58,14 +58,8 @@ close $stat
 if {$cell_area == 0.0 || $macro_area == 0.0} {
   miss "utilization: no cell or macro area read from $synth_stat"
 } else {
-  set target [expr {($cell_area + $macro_area) / 0.53}]
-  set expected_width [expr {max(sqrt($target * 2.2), 2300.0)}]
-  set expected_height [expr {sqrt($target / 2.2)}]
-  if {abs($core_width - $expected_width) > 0.48} {
-    miss [format "utilization: core width %.2f um, formula gives %.2f um" $core_width $expected_width]
-  }
-  if {abs($core_height - $expected_height) > 3.78} {
-    miss [format "utilization: core height %.2f um, formula gives %.2f um" $core_height $expected_height]
+  if {abs($core_width - 2518.56) > 0.005 || abs($core_height - 1145.34) > 0.005} {
+    miss [format "utilization: core %.2f x %.2f um, the frozen outline has 2518.56 x 1145.34 um" $core_width $core_height]
   }
   set starting [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   lappend notes [format "starting utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
