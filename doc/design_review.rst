@@ -164,7 +164,7 @@ Review findings
      - medium
      - make measure reads sign-off's extraction of each corner, and the clock ECO judges the pins on copies scaled as sign-off reads them and can move an early SRAM pin later by smaller branch buffers.
      - make measure in make signoff, after the sign-off run of the configuration that it measures; make measure-faults
-     - RELEASE_1_4_MEASURE
+     - make measure runs in make signoff on sign-off's extraction (build of a7c1ab4). There it failed: clk_core skew 0.612 ns at slow against 0.6, and 27 matcher registers of the schedule 0.152 to 0.246 ns from their plan at slow, while every SRAM clock pin met its figure (-0.925 to -1.045 ns at slow against -0.95). Listed in signoff/pending.
 
 Known weaknesses
 ----------------
@@ -174,5 +174,7 @@ The rate run checks the envelope at one point, half a hit per cycle with offset 
 The reset_release run sweeps gaps up to 13.8 ns. Longer gaps, where both sides take the release and the case is that of one reset alone in mid-traffic, are made by reset_sweep. In the order rst_ro_n first, the following rst_core_n clears the counters, so FRAMES_DROPPED is checked at the ports only in the other order. That a side leaves its hold for one cycle and moves no pointer is not seen at the ports, and only the bound assertions write_clear and read_clear check the clears. The count of one-sided releases was not seen to fail on a run that makes none.
 
 Release 1.3 closes setup on its new clock trees by delaying the clock of 32 registers in the last routed repair round. That round tests the hold of each delayed register's D pin only, and the scan input of gen_group[2].u_pairing.close_code[1] keeps 0.016 ns of hold at fast, which is the block's worst hold slack in sign-off. The clk_core skew at slow is 0.480 ns against the limit of 0.6 ns (0.330 ns in release 1.2.1), and u_derandomizer.u_sram0.u_macro/A_CLK lies 145 ps from its planned arrival at slow, against a tolerance of 150 ps. The flip-flops' own clock pins draw 12.5 mW, almost half of the workload power, and no register was gated in the RTL to reduce it.
+
+Release 1.4 is not signed off. Its first build, of a7c1ab4, failed setup at a matcher output FIFO gate's enable, three SRAM pin limits and the die area, and the fourth routed round of 74ce675 that delays such a gate's clock left hold at -0.159 ns at slow in its trial, on the scan input of a register behind the delayed gate (run record Release 1.4 builds). The review_cases run shows the aged-accept fault for a lowered OFFSET only, and the presetn and mode-switch cases rest on the model check. The copy check is a zero-delay simulation with an assumed aperture of 0.5 ns, not a timing proof. The pclk copy of the counters takes its value after power-up only from rst_core_n with pclk running.
 
 The power estimates before routing in the run record Clock network power come from the project's own script with release 1.2.1's workload activity, placement parasitics and activity passed along the rebuilt clock trees. They sat 0.26 mW under sign-off's figure for release 1.2.1. In that script's session 768 pins of the final database take no activity and count as idle, while sign-off's own run annotates every pin, so its breakdowns of a signed-off layout sum sign-off's instance figures instead of its own.

@@ -3,6 +3,8 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
+Release 1.4, which changes the APB copies, the matcher's retirement of aged accepts and the crossing constraints (run record Faults of release 1.3), is not signed off yet (run record Release 1.4 builds). Its pins, outline and port budgets are release 1.3's. The figures below are release 1.3's and stand until a release 1.4 build replaces them, apart from the scan chains, which are those of the build of a7c1ab4.
+
 Release 1.3 is signed off: ``make signoff`` on a clean checkout of e075c21, with an empty build folder, built the flow's layout and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check and the hand-off check passed on the ECO's final database (run record Release 1.3 build and sign-off). Release 1.3 is a new layout with the RTL, constraints, outline, floorplan, pins and testbench of release 1.2.1. Its clock trees were rebuilt for power, which brings the workload power from 37.31 to 26.27 mW, and its crossing ECO adds 17 delay cells at 16 trigger-unit registers to keep the 0.25 ns window between the clk_bx and clk_core pins. The block's pins, abstract outline, supply straps and port budgets are those of release 1.2.1, while the clock arrivals, timing models, parasitics and power below are the new layout's. Every figure below is from the release 1.3 build unless it names another. Release 1.2.1 (685d864), release 1.2 (6075b0a) and release 1.1 (6bdd386) were signed off on their own commits, and release 1.0, the layout of 0f6a7a5, was not.
 
 Outline and placement
@@ -301,7 +303,7 @@ Scan and test
 
 Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
 
-.. list-table:: Chains (release 1.3 build of e075c21)
+.. list-table:: Chains (build of a7c1ab4)
    :header-rows: 1
 
    * - Chain

@@ -74,3 +74,7 @@ release_1_3,e075c21,4,routed repair (fourth round),0.000,0.000,0.016,0,0,,4 cloc
 release_1_3,e075c21,4,sign-off,0.071,,0.016,0,0,899229,flow's configuration: SIGNOFF PASS (30 passed; record 17 of 17); power 26.272 mW against the goal of 33.5
 release_1_3,e075c21,4,crossing ECO,,,,,0,899494,17 delay cells at 16 registers; 33 nets routed again; 0 antenna violations
 release_1_3,e075c21,4,sign-off (ECO),0.071,,0.016,0,0,899494,ECO configuration: SIGNOFF PASS (30 passed); frozen 7 of 7; power 26.272 mW; every project check passes
+build_a7c1ab4,a7c1ab4,4,sign-off,-0.266,-0.352,0.039,0,0,911940,flow's configuration: SIGNOFF FAIL on slack (FIFO gate enable) electrical (3 SRAM pins) and goals (die 2957400 um2); 26 passed; power 26.694 mW
+build_a7c1ab4,a7c1ab4,4,crossing ECO,,,,,0,,22 nets routed again; clk_bx to clk_core hold at fast 0.189 ns before it
+build_a7c1ab4,a7c1ab4,4,sign-off (ECO),-0.266,-0.352,0.039,0,0,,ECO configuration: SIGNOFF FAIL on slack electrical and goals; 27 passed; make measure: skew 0.612 ns and 27 scheduled registers outside 150 ps at slow
+trial_round4_74ce675,74ce675,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,-0.159,0,,,4 clock gates and 1 register delayed; 71 hold buffers; hold -0.159 ns at slow after routing (flow's extraction)

@@ -1,0 +1,81 @@
+Release 1.4 builds
+==================
+
+Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and its build had not ended when this record was written.
+
+Build of a7c1ab4
+----------------
+
+One ``make signoff`` on a clean clone of a7c1ab4 with an empty build folder, started at 13:31, with the main configuration's sign-off run given ``--record`` (``make signoff SIGNOFF="signoff run signoff/quagga_tdc.toml --record"``), so that it wrote the flow's layout's figures instead of comparing them with release 1.3's rows. The flow's layout reached 9_final.gds at 15:31 and the crossing ECO at 15:41 (runs/images/final_a7c1ab4.png, the crossing ECO's final database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 13:31 to 13:35
+     - 38,194 synthesized cells (37,919 in release 1.3); die 2,540.16 x 1,164.24 um
+   * - clock tree, global route
+     - to 13:55
+     - no overflow; setup -0.379 ns before repair, -0.064 ns after
+   * - detailed route
+     - to 14:18
+     - 0 violations
+   * - clock ECO
+     - to 14:23
+     - 7 scheduled pins more than 0.15 ns from plan (worst 0.303 ns), 7 edits; no SRAM pin early by more than 0.15 ns
+   * - four repair rounds
+     - 14:23 to 15:29
+     - setup before each round -0.774, -0.560, -0.122 and -0.232 ns; 2,923, 729, 233 and 27 nets routed again; the fourth round delayed one register's clock
+   * - crossing ECO
+     - to 15:41
+     - 22 nets routed again
+
+Sign-off of the flow's layout and of the crossing ECO failed the same three items, and every other check passed (bench 18 of 18, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings 14 of 14, constrained, exceptions, clocks 28 of 28, power, ir, drc, lvs, and frozen 7 of 7 on the ECO)::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.2663 ns (at least 0), gen_group[3].u_matcher.data_word[16]$_DFF_PN0_/Q to gen_group[3].u_matcher.gen_fifo[2].u_gate.u_cell/GATE; 2 of 17713 endpoints miss, by 0.3523 ns in all
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst gen_group[3].u_l1_bank.u_sram.u_macro/A_ADDR[5] 0.8261 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_derandomizer.u_sram1.u_macro/B_DOUT[2] 68.15 fF (at most 64), u_derandomizer.u_sram1.u_macro/B_DOUT[5] 67.93 fF (at most 64)
+    FAIL  goals        3 of 4 items passed
+            fail die_area_um2: 2.9574e+06 (at most 2.945e+06)
+
+The figures that the main configuration recorded: workload power 26.694 mW, cell area 911,940 um2, wire length 3,332,900 um, setup -0.2663 ns, hold +0.0385 ns, 52,038 timed endpoints, 31 exceptions over 17,616 endpoints. They were not committed to runs/signoff.csv, since the layout is not the release's.
+
+On the crossing ECO's database model-check, assertion-checks, assertion-check-faults, bench-faults, xcheck, copy-check, scan-shift (8 chains), check-floorplan and antenna-strict passed. Two project checks failed. ``make measure``, which now reads sign-off's extraction of each corner, found clk_core's skew at 0.612 ns at slow in both modes and 27 scheduled registers outside their tolerance at slow, while every SRAM clock pin met its figure::
+
+    miss: func slow clk_core: skew 0.612 ns over 0.6 ns
+    miss: func slow: gen_group[3].u_matcher.data_addr[2]$_DFF_PN0_/CLK arrives +0.183 ns from the mean, plan +0.00 ns
+    miss: func slow: gen_group[0].u_matcher.issue_addr[1]$_DFFE_PN0P_/CLK arrives -0.246 ns from the mean, plan +0.00 ns
+    SKEW SCHEDULE CHECK FAILED: 27 misses
+
+The 26 late registers are matcher registers of gen_group[3] at +0.152 to +0.183 ns, on leaf nets whose clock ECO correction was refused because the net before their driver already has 8 loads (FLW-0086). The SRAM clock pins lie at -0.925 to -1.045 ns at slow against -0.95, after the clock ECO took buffers out of the two derandomizer B_CLK branches on the scaled extraction. ``make crossing-window-faults`` failed because its premise no longer holds: the flow's layout before the crossing ECO already keeps 0.287 ns of clk_bx to clk_core hold at typical, so the measurement failed only at fast (0.189 ns) where the check requires both. The crossing ECO still added delay cells for the fast corner.
+
+Causes and mends
+----------------
+
+Die area. The floorplan sized the core from the synthesized cell area of every build. The new netlist has 626,676 um2 of cells against 624,085 um2 at the RTL freeze, so the core grew to 2,520.96 x 1,149.12 um and the die past the frozen outline. 74ce675 keeps the frozen core of 2,518.56 x 1,145.34 um and reports the formula's core beside it, and the floorplan check now requires the frozen core. On this build's placed database the check reports ``utilization: core 2520.96 x 1149.12 um, the frozen outline has 2518.56 x 1145.34 um`` and fails, and on release 1.3's it passes. The starting utilization becomes 53.1%.
+
+Clock-gate enables. The worst path ends at the enable of a matcher output FIFO gate, whose clock pin the clock reaches at 0.686 ns at slow, against 2.229 ns at the register that launches the enable, because each gate is padded behind its output. The fourth round delayed only registers whose D pin missed setup, so the gate kept its miss. In 74ce675 the round also gives such a gate a buffer or delay cell in front of its clock pin, up to sg13g2_dlygate4sd3_1, which moves the registers behind the gate too. The delay stays where the enable's hold and the setup of the paths that those registers launch keep 0.05 ns and the hold of their inputs keeps -0.5 ns, and the round repairs hold afterwards. A floor of 0.05 ns on those inputs, tried first, moved gen_fifo[2]'s clock by 0.06 ns only (setup -0.264 to -0.203 ns), since its 34 registers had about 0.05 ns of hold.
+
+SRAM pins. The fourth round ran no electrical repair, and the routes of the third round's buffers came back with the three SRAM pins over their limits. 74ce675 runs repair_design in the fourth round as in the others.
+
+Trial of the new fourth round
+-----------------------------
+
+The fourth round of 74ce675 was run on a copy of this build's third-round database (8_eco3.odb) before the build of 74ce675 was started. It sized up the same six clock buffers, repair_design inserted 13 buffers in 52 nets, one register took a delayed clock, and four clock gates of gen_group[3].u_matcher did::
+
+    gen_group[3].u_matcher.gen_fifo[2].u_gate.u_cell (34 registers): sg13g2_dlygate4sd3_1 delays its clock; setup -0.314 -> 0.196, hold 1.067 -> 0.857, registers 0.049 -> -0.376, launch 3.074 -> 2.538 ns
+    gen_group[3].u_matcher.gen_fifo[1].u_gate.u_cell (34 registers): sg13g2_dlygate4sd3_1 delays its clock; setup -0.185 -> 0.296, hold 1.020 -> 0.838, registers 0.086 -> -0.212, launch 3.274 -> 2.781 ns
+    gen_group[3].u_matcher.gen_fifo[0].u_gate.u_cell (34 registers): sg13g2_dlygate4sd1_1 delays its clock; setup -0.033 -> 0.110, hold 0.920 -> 0.907, registers 0.087 -> 0.088, launch 3.422 -> 3.318 ns
+    gen_group[3].u_matcher.gen_fifo[3].u_gate.u_cell (34 registers): sg13g2_dlygate4sd1_1 delays its clock; setup -0.006 -> 0.158, hold 0.989 -> 0.949, registers 0.058 -> 0.028, launch 3.262 -> 3.115 ns
+
+The hold repair that follows inserted 71 buffers at 84 endpoints and estimated +0.052 ns, with the new cells' nets on wire-load models (EST-0027). After 206 nets were routed again the round ended with setup met (0.000 ns) and hold at -0.159 ns at slow, on the scan input of gen_group[3].u_matcher.gen_fifo[2].entry_word[5] from gen_group[3].u_l1_bank.stage_word[15] through a 0.574 ns hold cell, with 1.28 ns between the two clock pins. The floor of -0.5 ns therefore asks more of the hold repair than its estimates deliver. This trial is not sign-off's figure. A further repair round on its database was started to see whether hold closes.
+
+Build of 74ce675
+----------------
+
+One ``make signoff`` on a clean clone of 74ce675 with an empty build folder was started at 15:50, again with ``--record`` on the main configuration. It had not ended when this record was written, so release 1.4 is not signed off, and signoff/pending lists the items that the build of a7c1ab4 failed, with their figures.

@@ -8,7 +8,9 @@ The picture is the final layout of release 1.3, the crossing ECO's final databas
 
 ## Status
 
-The design is **signed off** as release 1.3. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
+Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The first build, one `make signoff` on a clean clone of a7c1ab4 with an empty build folder, ended SIGNOFF FAIL on both configurations: setup -0.266 ns at slow at the enable of a matcher output FIFO clock gate, three SRAM pins over their slew and load limits, and a die of 2,957,400 um2 against the frozen outline's 2,945,000 (runs/release_1_4.rst). Of the project checks, `make measure`, which now reads sign-off's extraction, found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps, and `make crossing-window-faults` failed because the layout before the crossing ECO met the window at typical. 74ce675 keeps the frozen outline in the floorplan and extends the fourth routed repair round to clock gates and to the electrical limits. Its build had not ended when this status was written. `signoff/pending` lists the three items of both configurations and the two project checks with their figures.
+
+Release 1.3 is the last signed-off release. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
 
 Release 1.3 is a new layout with release 1.2.1's RTL, constraints, outline, floorplan, pins and testbench. Its clock trees were rebuilt for power: sg13g2_buf_4 leaf clusters under sg13g2_buf_8 levels with no dummy loads in place of sg13g2_buf_16 throughout, each clock gate padded behind its output so that its padding switches only while the gate is open, and lighter region drivers and SRAM branches. The workload power at typical fell from 37.31 to 26.27 mW, the clock network from 20.14 to 9.25 mW (runs/clock_power.rst). A fourth routed repair round sizes up the clock buffers of slow clock pins and delays the clock of 32 registers with little setup slack. The crossing ECO of release 1.2 runs on the new layout and adds 17 delay cells at 16 registers.
 
@@ -23,10 +25,11 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
 | 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
 | 1.3 | e075c21 | d14fe11 | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
+| 1.4 | a7c1ab4, then 74ce675 | | not signed off: the build of a7c1ab4 failed slack, electrical and goals on both configurations; the build of 74ce675 had not ended | runs/release_1_4.rst, runs/faults_1_3.rst |
 
 Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst). The build of 43f4c4f, the first with the new clock trees, ended SIGNOFF FAIL at 26.111 mW (setup -0.141 ns at slow on 14 endpoints, 163 ps at two clock pins, and the record of release 1.2.1's figures; runs/clock_power.rst).
 
-Every figure in the table is from the release 1.3 build, that is the `make signoff` run of e075c21, on the ECO configuration and the ECO's final database, apart from the trial synthesis row.
+Every figure in the table is from the release 1.3 build, that is the `make signoff` run of e075c21, on the ECO configuration and the ECO's final database, apart from the trial synthesis row. The RTL, constraints and flow have changed since, so the table describes release 1.3's layout and not a build of the present code. Its clock figures were measured on the nominal extraction at every corner; on sign-off's reading of the slow corner u_derandomizer.u_sram0.u_macro/A_CLK of release 1.3's routed database lies 172 ps from its plan (runs/faults_1_3.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -71,7 +74,7 @@ The project needs the `signoff` command installed on the machine; it is the proj
 make ci
 ```
 
-This runs the reference model's self-test, the four-state reset check and its planted fault, the testbench with the assertions and the one-sided release cover bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the bound assertions and the rate and reset_release runs on their planted faults (`make assertion-check-faults`, `make bench-faults`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the ECO's configuration against the lock (`signoff run signoff/quagga_tdc_eco.toml --only lock,design`), the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
+This runs the reference model's self-test, the four-state reset check and its planted fault, the reset check of the APB copies and its planted fault (`make copy-check`, `make copy-check-faults`), the testbench with the assertions and the one-sided release cover bound into matcher, derandomizer and l1_buffer (`make assertion-checks`), the bound assertions and the rate and reset_release runs on their planted faults (`make assertion-check-faults`, `make bench-faults`), the stricter antenna check on its planted fault, `signoff run signoff/quagga_tdc.toml --only lock,design,bench,coverage,mutants`, the ECO's configuration against the lock (`signoff run signoff/quagga_tdc_eco.toml --only lock,design`), the flow through detailed placement (whose global-placement stage stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply pin), the floorplan and scan check with its planted faults, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it with an empty HOME.
 
 ## Sign-off
 
@@ -85,17 +88,18 @@ This rebuilds every stage whose inputs changed: the flow's layout to `build/quag
 | --- | --- | --- |
 | scan shift through every chain, flush and a pattern, on the final netlist | all eight chains | `make scan-shift` (scripts/scan_shift.sh) |
 | no control output unknown after reset (Icarus, four-state) | none | `make xcheck` (scripts/reset_xcheck.sh) |
+| APB copies with presetn or rst_core_n asserted within 0.5 ns of a copy edge and a mixed word injected into each reset-free word register (Icarus) | no mixed word reaches the other clock | `make copy-check` (scripts/copy_check.sh) |
 | reference model's self-test, including the bank envelope and the one-sided release sweep | all pass | `make model-check` (model/test_model.py) |
 | assertions bound into matcher, derandomizer and l1_buffer on every run of the testbench, and the one-sided releases of the reset_release run counted by the synchronizers against the bench's own count | all pass, counts equal and not zero | `make assertion-checks` (scripts/assertion_checks.sh) |
-| clock insertion delay and skew, every clock, every corner, both modes | 2.7 ns, 0.6 ns | `make measure` (scripts/measure_clocks.tcl) |
-| scheduled clock pins against the skew schedule, slow and fast | within 150 ps | `make measure` (scripts/measure_schedule.tcl) |
+| clock insertion delay and skew, every clock, every corner, both modes, on sign-off's extraction of each corner | 2.7 ns, 0.6 ns | `make measure` (scripts/measure_clocks.tcl) |
+| scheduled clock pins against the skew schedule, slow and fast, on sign-off's extraction of each corner | within 150 ps | `make measure` (scripts/measure_schedule.tcl) |
 | hold-buffer area as a share of standard-cell area | under 8% | `make measure` (scripts/measure_hold_buffers.tcl) |
 | utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers, hit input registers | the floorplan's | `make check-floorplan` (scripts/check_floorplan.tcl) |
 | antenna ratios of the final GDS with a diode counted only where the metal judged, or a lower one, joins it to the gate (a run-time copy of the kit's deck; sign-off runs the kit's own) | no violation | `make antenna-strict` (scripts/antenna_strict.py) |
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
 | slack of every clk_bx to clk_core register path, hold and setup, slow, typical and fast, one corner a session on sign-off's extraction | 0.25 ns | `make measure-crossing` (scripts/measure_crossing.tcl) |
 
-Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on the flow's layout before the ECO at typical and fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at the flow's layout. `make power-breakdown` sums the sign-off power run's figure for every instance by group and by clock-network level into reports/power_breakdown.txt, and with `POWER_DB=` and `POWER_PARASITICS=placement` or `global_route` estimates a clock-tree or globally routed database with the same workload activity. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read the finishing stage's own extraction at nominal capacitance for every corner.
+Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make copy-check-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on the flow's layout before the ECO at typical and fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at the flow's layout. `make power-breakdown` sums the sign-off power run's figure for every instance by group and by clock-network level into reports/power_breakdown.txt, and with `POWER_DB=` and `POWER_PARASITICS=placement` or `global_route` estimates a clock-tree or globally routed database with the same workload activity. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read sign-off's extraction of each corner of the configuration that they measure, so `make signoff` runs `make measure` after that configuration's sign-off run, and `make measure` fails on a missing extraction or one older than the database. `make check-constraint-faults` plants six paths between asynchronous clocks outside the crossing table and requires each to be timed.
 
 ## Layout of the repository
 
@@ -113,4 +117,4 @@ Each of these but the model's self-test was seen to fail on a planted fault: `ma
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
 
-The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan`, `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets, three rounds of repair with extracted parasitics, and a fourth that sizes up clock buffers with slow clock pins and delays the clock of the registers with the least setup slack), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to the flow's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
+The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan` (the frozen outline), `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets on the extraction scaled as sign-off reads the slow and fast corners, three rounds of repair with extracted parasitics, and a fourth that repairs the electrical limits, sizes up clock buffers with slow clock pins, delays the clock of the registers and clock gates with the least setup slack and then repairs hold), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to the flow's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
