@@ -792,7 +792,7 @@ Hold repairs caused by the offsets share one buffer budget with the clk_bx to cl
 
 The placement estimates put the register trees about 0.24 ns later at slow than they route, while the SRAM branches route as estimated. A clock ECO on the routed design therefore measures every scheduled pin, on the routed extraction scaled as sign-off reads the slow and fast corners (1.12 and 0.88 times its capacitance), and takes the last buffers out of an SRAM branch that lies more than 75 ps from its figure, and feeds a leaf buffer whose scheduled registers are more than 0.12 ns late from the input of its own driver. An SRAM branch that arrives more than 150 ps early has no buffer to give up, so its buffers take smaller sizes instead, from the pin back, wherever the slew at their loads stays within 0.18 ns at slow. A pin that is early by less than that is left alone, because a later SRAM clock takes time from the read path. Only the touched clock nets are routed again, before the timing repairs.
 
-Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no setup repair on the data path. It repairs the electrical limits as the others do, gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. A clock gate whose enable has less than 0.1 ns of setup slack gets a buffer or delay cell in front of its clock pin in the same way, up to sg13g2_dlygate4sd3_1. That delays the registers behind the gate as well, so the delay stays where the enable's hold and the setup of the paths that those registers launch keep 0.05 ns and the hold of their inputs keeps -0.5 ns, and the round repairs hold last. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells). Release 1.3 (the build of e075c21) has the clock trees of this section: every scheduled pin meets its figure within 150 ps at both corners (the SRAM clock pins -0.889 to -1.095 ns at slow), the fourth round delays 32 registers and sizes up four clock buffers, and the hold buffers take 0.96% (532 cells, 17 of them crossing delay cells).
+Three routed repair rounds follow, each on the extraction of the round before. A fourth round makes no setup repair on the data path. It repairs the electrical limits as the others do, gives each clock buffer whose clock pins see more than 0.18 ns of slew at slow (about 135 ps at typical, against the limit of 150 ps) the next size, and delays the clock of every register with less than 0.1 ns of setup slack at slow by a buffer in front of its clock pin, where the hold of its D pin at every corner and the setup of the paths that it launches keep 0.05 ns. The scan input of such a register is not part of that test, and its hold is left to sign-off. A clock gate whose enable has less than 0.1 ns of setup slack has its padding buffers moved from behind its output to the front of its clock pin, one at a time and rewired in place, until the enable meets 0.1 ns or its hold would fall under 0.05 ns. The registers behind the gate keep their arrival, since the same buffers still lie between them and the gate's input, so the move costs only the moved buffers' switching while the gate is closed. The round repairs hold last. On the long paths from the channel capture registers into the pairing and matcher registers, whose regions' trees differ by up to 0.24 ns, a data-path repair came back from the router up to 0.13 ns worse than its estimate, while a delayed clock pin moves only its own short net. The registers of the skew schedule are never delayed (runs/clock_power.rst). On the builds of 0f6a7a5 (release 1.0), 51f9159 and 6bdd386 (release 1.1) every scheduled pin meets its figure within 150 ps at both corners, and the hold buffers take 0.92%, 0.97% and 0.98% of the standard-cell area. Release 1.2 (the build of 6075b0a) keeps release 1.1's clock trees, and its 15 crossing delay cells bring the hold buffers to 1.00% (588 cells). Release 1.3 (the build of e075c21) has the clock trees of this section: every scheduled pin meets its figure within 150 ps at both corners (the SRAM clock pins -0.889 to -1.095 ns at slow), the fourth round delays 32 registers and sizes up four clock buffers, and the hold buffers take 0.96% (532 cells, 17 of them crossing delay cells).
 
 Floorplan
 ---------

@@ -36,8 +36,8 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 # estimated -0.04 ns and its rerouted nets gave -0.773 ns, which the next round's estimate brought to -0.068 ns
 # with 6 resized cells, and its rerouted nets left -0.058 ns on two endpoints (sign-off's figure too). Three
 # rounds repair. A fourth repairs the electrical limits, gives the next size to clock buffers whose clock pins see
-# too much slew, and mends the remaining setup misses with a delayed clock at the capturing register or clock gate,
-# not on the data path, and then repairs hold
+# too much slew, mends the remaining setup misses with a delayed clock at the capturing register, not on the data
+# path, moves a clock gate's padding in front of its clock pin where its enable misses setup, and then repairs hold
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py scripts/clock_arrival.tcl flow/skew_schedule.txt \

@@ -273,106 +273,84 @@ if {[info exists ::env(ECO_USEFUL_SKEW)]} {
   utl::info FLW 127 "$index registers take a delayed clock for setup"
 
   # clock gates
-  # an enable that misses the gate's setup is mended the same way at the gate's clock pin, which delays every
-  # register behind the gate as well. The delay stays only where the enable's hold and the setup of the paths that
-  # those registers launch keep 0.05 ns and the hold of their inputs keeps -0.5 ns at every corner, since the hold
-  # repair below then mends those inputs: in the build of a7c1ab4 the 34 registers behind a matcher output gate
-  # kept 0.05 ns of hold while its enable missed setup by 0.31 ns
-  proc gated_registers {gate} {
-    set registers {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal] && [$term getIoType] ne "INPUT"} continue
-        set inst [$term getInst]
-        set master [$inst getMaster]
-        if {[string match sg13g2_antenna* [$master getName]]} {
-          continue
-        } elseif {[$master isBlock]} {
-          return {}
-        } elseif {[$master isSequential]} {
-          lappend registers $inst
-        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-          lappend nets [[$inst findITerm X] getNet]
-        } else {
-          return {}
-        }
-      }
+  # an enable that misses the gate's setup takes padding buffers from behind the gate's output to the front of its
+  # clock pin, one at a time, each rewired in place. The registers behind the gate keep their clock, because the
+  # same buffers still lie between them and the gate's input, so skew and their hold are unchanged, and the move
+  # stops where the enable's hold would fall under 0.05 ns. Delaying the gate instead, with its registers, gave
+  # clk_core a skew of 1.401 ns at slow on the build of a7c1ab4
+  proc move_padding {gate buffer} {
+    set output [$gate findITerm GCLK]
+    set clock_pin [$gate findITerm CLK]
+    set inside [$output getNet]
+    set outside [[$buffer findITerm X] getNet]
+    set clock_net [$clock_pin getNet]
+    foreach term [list [$buffer findITerm A] [$buffer findITerm X] $output $clock_pin] {
+      $term disconnect
     }
-    return $registers
+    $output connect $outside
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $inside
+    $clock_pin connect $inside
+    return [list $inside $outside $clock_net]
   }
-  proc gate_margins {gate registers} {
+  proc restore_padding {gate buffer nets} {
+    lassign $nets inside outside clock_net
+    set output [$gate findITerm GCLK]
+    set clock_pin [$gate findITerm CLK]
+    foreach term [list [$buffer findITerm A] [$buffer findITerm X] $output $clock_pin] {
+      $term disconnect
+    }
+    $output connect $inside
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $outside
+    $clock_pin connect $clock_net
+  }
+  proc enable_margins {gate} {
     set enable [sta::find_pin $gate/GATE]
     set hold 1e9
     foreach corner {slow typ fast} {
       set hold [expr {min($hold, [worst_slack -to $enable -path_delay min -corner $corner])}]
     }
-    set register_hold 1e9
-    set launch 1e9
-    foreach inst $registers {
-      set register [string map {\\ {}} [$inst getName]]
-      set inputs {}
-      foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] ne "CLK"} {
-          lappend inputs [sta::find_pin $register/[[$term getMTerm] getName]]
-        }
-      }
-      foreach corner {slow typ fast} {
-        set register_hold [expr {min($register_hold, [worst_slack -to $inputs -path_delay min -corner $corner])}]
-      }
-      set launch [expr {min($launch, [worst_slack -from [sta::find_pin $register/CLK] -path_delay max -corner slow \
-        -group_path_count 20])}]
-    }
-    return [list [worst_slack -to $enable -path_delay max -corner slow] $hold $register_hold $launch]
+    return [list [worst_slack -to $enable -path_delay max -corner slow] $hold]
   }
-  set gate_cells [concat $skew_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
   set gate_count 0
   dict for {gate slack} $gates {
     set inst [[sta::sta_to_db_pin [sta::find_pin $gate/GATE]] getInst]
-    set registers [gated_registers $inst]
-    if {![llength $registers]} {
-      utl::warn FLW 128 [format "%s: enable setup %.3f ns at slow, and the gate clocks more than registers" $gate $slack]
+    set label [string map {\\ {} [ _ ] _ . _ $ _} [$inst getName]]
+    lassign [enable_margins $gate] setup hold
+    set start [list $setup $hold]
+    set moved 0
+    while {$setup < $goal} {
+      set output [$inst findITerm GCLK]
+      set loads {}
+      foreach term [[$output getNet] getITerms] {
+        set master [[[$term getInst] getMaster] getName]
+        if {$term ne $output && ![string match sg13g2_antenna* $master]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1} break
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match ${label}_pad_* [$buffer getName]] || [[[lindex $loads 0] getMTerm] getName] ne "A"} break
+      set nets [move_padding $inst $buffer]
+      lassign [enable_margins $gate] new_setup new_hold
+      if {$new_hold < 0.05} {
+        restore_padding $inst $buffer $nets
+        break
+      }
+      lassign [list $new_setup $new_hold] setup hold
+      lappend split_nets {*}$nets
+      incr moved
+    }
+    if {!$moved} {
+      utl::warn FLW 126 [format "%s: enable setup %.3f ns at slow, and no padding behind the gate can move" $gate $slack]
       continue
     }
-    lassign [gate_margins $gate $registers] setup hold register_hold launch
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    lassign [$inst getLocation] x y
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_cells 0]] useful_skew_$index]
-    set cell_net [odb::dbNet_create $block useful_skew_net_$index]
-    $cell_net setSigType CLOCK
-    $clock_pin disconnect
-    [$cell findITerm A] connect $leaf
-    [$cell findITerm X] connect $cell_net
-    $clock_pin connect $cell_net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set kept ""
-    foreach master $gate_cells {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      lassign [gate_margins $gate $registers] new_setup new_hold new_register_hold new_launch
-      if {$new_hold < 0.05 || $new_register_hold < -0.5 || $new_launch < 0.05} break
-      set kept $master
-      if {$new_setup >= $goal} break
-    }
-    if {$kept eq ""} {
-      $clock_pin disconnect
-      $clock_pin connect $leaf
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $cell_net
-      utl::warn FLW 126 [format "%s: setup %.3f ns at slow, no clock delay keeps its hold (%.3f, registers %.3f) and launch (%.3f)" \
-        $gate $setup $hold $register_hold $launch]
-      continue
-    }
-    $cell swapMaster [[ord::get_db] findMaster $kept]
-    lassign [gate_margins $gate $registers] new_setup new_hold new_register_hold new_launch
-    utl::info FLW 129 [format "%s (%d registers): %s delays its clock; setup %.3f -> %.3f, hold %.3f -> %.3f, registers %.3f -> %.3f, launch %.3f -> %.3f ns" \
-      $gate [llength $registers] $kept $setup $new_setup $hold $new_hold $register_hold $new_register_hold $launch $new_launch]
-    incr index
+    utl::info FLW 129 [format "%s: %d padding buffers moved in front of the clock pin; enable setup %.3f -> %.3f, hold %.3f -> %.3f ns" \
+      $gate $moved [lindex $start 0] $setup [lindex $start 1] $hold]
     incr gate_count
   }
-  utl::info FLW 130 "$gate_count clock gates take a delayed clock for setup"
+  utl::info FLW 130 "$gate_count clock gates have padding moved in front of their clock pins for setup"
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 restore_fixed_masters $fixed
