@@ -1,7 +1,7 @@
 Release 1.4 builds
 ==================
 
-Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and its build had not ended when this record was written.
+Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and 0f6b082 replaces its mend of the clock gates, which a trial showed to break the clock tree's skew. The build of 0f6b082 had not ended when this record was written.
 
 Build of a7c1ab4
 ----------------
@@ -59,23 +59,32 @@ Causes and mends
 
 Die area. The floorplan sized the core from the synthesized cell area of every build. The new netlist has 626,676 um2 of cells against 624,085 um2 at the RTL freeze, so the core grew to 2,520.96 x 1,149.12 um and the die past the frozen outline. 74ce675 keeps the frozen core of 2,518.56 x 1,145.34 um and reports the formula's core beside it, and the floorplan check now requires the frozen core. On this build's placed database the check reports ``utilization: core 2520.96 x 1149.12 um, the frozen outline has 2518.56 x 1145.34 um`` and fails, and on release 1.3's it passes. The starting utilization becomes 53.1%.
 
-Clock-gate enables. The worst path ends at the enable of a matcher output FIFO gate, whose clock pin the clock reaches at 0.686 ns at slow, against 2.229 ns at the register that launches the enable, because each gate is padded behind its output. The fourth round delayed only registers whose D pin missed setup, so the gate kept its miss. In 74ce675 the round also gives such a gate a buffer or delay cell in front of its clock pin, up to sg13g2_dlygate4sd3_1, which moves the registers behind the gate too. The delay stays where the enable's hold and the setup of the paths that those registers launch keep 0.05 ns and the hold of their inputs keeps -0.5 ns, and the round repairs hold afterwards. A floor of 0.05 ns on those inputs, tried first, moved gen_fifo[2]'s clock by 0.06 ns only (setup -0.264 to -0.203 ns), since its 34 registers had about 0.05 ns of hold.
+Clock-gate enables. The worst path ends at the enable of a matcher output FIFO gate, whose clock pin the clock reaches at 0.686 ns at slow, against 2.229 ns at the register that launches the enable, because each gate is padded behind its output. The fourth round delayed only registers whose D pin missed setup, so the gate kept its miss. 74ce675 gave such a gate a buffer or delay cell in front of its clock pin, up to sg13g2_dlygate4sd3_1, which moves the registers behind the gate too, with the hold of their inputs left to the hold repair that follows. 0f6b082 instead moves the gate's padding buffers from behind its output to the front of its clock pin, one at a time and rewired in place, until the enable meets 0.1 ns or its hold would fall under 0.05 ns, so the registers behind the gate keep their clock.
 
 SRAM pins. The fourth round ran no electrical repair, and the routes of the third round's buffers came back with the three SRAM pins over their limits. 74ce675 runs repair_design in the fourth round as in the others.
 
-Trial of the new fourth round
------------------------------
+Trials of the new fourth round
+------------------------------
 
-The fourth round of 74ce675 was run on a copy of this build's third-round database (8_eco3.odb) before the build of 74ce675 was started. It sized up the same six clock buffers, repair_design inserted 13 buffers in 52 nets, one register took a delayed clock, and four clock gates of gen_group[3].u_matcher did::
+Each version of the fourth round was run on a copy of this build's third-round database (8_eco3.odb), at six threads. Every trial sized up the same six clock buffers, inserted 13 buffers in 52 nets in the new electrical repair, and gave one register (gen_group[2].u_matcher.time_passed) a delayed clock. The clock figures below come from the project's scripts on the round's own extraction scaled 1.12 and 0.88, as the flow reads it, not from sign-off.
+
+The version of 74ce675 delayed four clock gates of gen_group[3].u_matcher::
 
     gen_group[3].u_matcher.gen_fifo[2].u_gate.u_cell (34 registers): sg13g2_dlygate4sd3_1 delays its clock; setup -0.314 -> 0.196, hold 1.067 -> 0.857, registers 0.049 -> -0.376, launch 3.074 -> 2.538 ns
     gen_group[3].u_matcher.gen_fifo[1].u_gate.u_cell (34 registers): sg13g2_dlygate4sd3_1 delays its clock; setup -0.185 -> 0.296, hold 1.020 -> 0.838, registers 0.086 -> -0.212, launch 3.274 -> 2.781 ns
-    gen_group[3].u_matcher.gen_fifo[0].u_gate.u_cell (34 registers): sg13g2_dlygate4sd1_1 delays its clock; setup -0.033 -> 0.110, hold 0.920 -> 0.907, registers 0.087 -> 0.088, launch 3.422 -> 3.318 ns
-    gen_group[3].u_matcher.gen_fifo[3].u_gate.u_cell (34 registers): sg13g2_dlygate4sd1_1 delays its clock; setup -0.006 -> 0.158, hold 0.989 -> 0.949, registers 0.058 -> 0.028, launch 3.262 -> 3.115 ns
 
-The hold repair that follows inserted 71 buffers at 84 endpoints and estimated +0.052 ns, with the new cells' nets on wire-load models (EST-0027). After 206 nets were routed again the round ended with setup met (0.000 ns) and hold at -0.159 ns at slow, on the scan input of gen_group[3].u_matcher.gen_fifo[2].entry_word[5] from gen_group[3].u_l1_bank.stage_word[15] through a 0.574 ns hold cell, with 1.28 ns between the two clock pins. The floor of -0.5 ns therefore asks more of the hold repair than its estimates deliver. This trial is not sign-off's figure. A further repair round on its database was started to see whether hold closes.
+The hold repair that follows inserted 71 buffers at 84 endpoints and estimated +0.052 ns, with the new cells' nets on wire-load models (EST-0027). After 206 nets were routed again the round ended with setup met (0.000 ns) and hold at -0.159 ns at slow, on the scan input of gen_group[3].u_matcher.gen_fifo[2].entry_word[5] from gen_group[3].u_l1_bank.stage_word[15], with 1.28 ns between the two clock pins. The clock tree check failed: clk_core skew 1.401 ns and insertion delay 3.281 ns at slow, the latest pin being gen_fifo[2].entry_word[30] behind the delayed gate. A further ordinary repair round on that database brought hold to +0.021 ns and setup to -0.068 ns, from gen_group[3].u_matcher.fifo_count[0] into u_derandomizer.u_sram0.u_macro.
 
-Build of 74ce675
-----------------
+The version of 0f6b082 moved padding instead::
 
-One ``make signoff`` on a clean clone of 74ce675 with an empty build folder was started at 15:50, again with ``--record`` on the main configuration. It had not ended when this record was written, so release 1.4 is not signed off, and signoff/pending lists the items that the build of a7c1ab4 failed, with their figures.
+    gen_group[3].u_matcher.gen_fifo[2].u_gate.u_cell: 5 padding buffers moved in front of the clock pin; enable setup -0.314 -> 0.207, hold 1.067 -> 0.862 ns
+    gen_group[3].u_matcher.gen_fifo[1].u_gate.u_cell: 4 padding buffers moved in front of the clock pin; enable setup -0.185 -> 0.188, hold 1.020 -> 0.896 ns
+    gen_group[3].u_matcher.gen_fifo[0].u_gate.u_cell: 2 padding buffers moved in front of the clock pin; enable setup -0.033 -> 0.124, hold 0.920 -> 0.899 ns
+    gen_group[3].u_matcher.gen_fifo[3].u_gate.u_cell: 2 padding buffers moved in front of the clock pin; enable setup -0.006 -> 0.172, hold 0.989 -> 0.942 ns
+
+It inserted 11 hold buffers and routed 99 nets again, and ended with setup 0.000 ns and hold +0.040 ns. The clock tree check passed (clk_core skew 0.575 ns and insertion delay 2.455 ns at slow, 0.343 and 1.530 ns at typical). The skew schedule check still failed on 27 registers, the same matcher registers as in the build, so the round neither causes nor mends those misses.
+
+Builds of 74ce675 and 0f6b082
+-----------------------------
+
+One ``make signoff`` on a clean clone of 74ce675 with an empty build folder was started at 15:50, again with ``--record`` on the main configuration, and was stopped at 17:03 in its first repair round, once the trial had shown its clock-gate mend to break the skew limit. The same clone was then moved to 0f6b082 and ``make signoff`` started again in the same build folder at 17:03. The stages up to detailed routing, whose inputs are unchanged, were kept, and every stage from the clock ECO on runs again. That build had not ended when this record was written, so release 1.4 is not signed off, and signoff/pending lists the items that the build of a7c1ab4 failed, with their figures.
