@@ -78,3 +78,5 @@ build_a7c1ab4,a7c1ab4,4,sign-off,-0.266,-0.352,0.039,0,0,911940,flow's configura
 build_a7c1ab4,a7c1ab4,4,crossing ECO,,,,,0,,22 nets routed again; clk_bx to clk_core hold at fast 0.189 ns before it
 build_a7c1ab4,a7c1ab4,4,sign-off (ECO),-0.266,-0.352,0.039,0,0,,ECO configuration: SIGNOFF FAIL on slack electrical and goals; 27 passed; make measure: skew 0.612 ns and 27 scheduled registers outside 150 ps at slow
 trial_round4_74ce675,74ce675,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,-0.159,0,,,4 clock gates and 1 register delayed; 71 hold buffers; hold -0.159 ns at slow after routing (flow's extraction)
+trial_round5_74ce675,74ce675,4,an ordinary repair round after the trial of 74ce675's fourth round,-0.068,-0.068,0.021,0,,,48 hold buffers; setup miss from gen_group[3].u_matcher.fifo_count[0] into u_derandomizer.u_sram0.u_macro
+trial_round4_0f6b082,0f6b082,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,0.040,0,,,4 clock gates with 2 to 5 padding buffers moved; 11 hold buffers; clk_core skew 0.575 ns at slow on the flow's extraction; 27 scheduled registers outside 150 ps
