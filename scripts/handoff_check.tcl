@@ -285,11 +285,13 @@ if {$check eq "netlist"} {
   }
 
   # constraints against the top
-  # the model's check arcs carry the block's own on-chip variation, so only its delay arcs take the derates
+  # the model's check arcs carry the block's own on-chip variation, so only its delay arcs take the derates. The
+  # crossing exceptions name pins inside the block, which the model does not have and whose paths it does not
+  # carry, so commands on pins are left to the flat netlist's check
   set top_sdc $work_dir/top_${mode}_$corner.sdc
   set stream [open $top_sdc w]
   foreach command [sdc_commands $sdc_file] {
-    if {[lindex [split $command] 0] ne "current_design"} {
+    if {[lindex [split $command] 0] ne "current_design" && ![string match {*\[get_pins *} $command]} {
       puts $stream $command
     }
   }
