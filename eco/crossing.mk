@@ -17,8 +17,9 @@ $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/stamps/crossing
 
 $(eval $(call finish_stage,$(ECO_BUILD)))
 
-# the crossing measurement must fail on the flow's layout before the ECO at typical and fast, where its clk_bx to
-# clk_core hold slack on sign-off's extraction of that layout is under the window
+# the crossing measurement must fail on the flow's layout before the ECO, whose clk_bx to clk_core hold slack on
+# sign-off's extraction of that layout is under the window at fast. Typical is reported but not required, since the
+# layout before the ECO can meet the window there (0.287 ns in the build of a7c1ab4)
 RELEASE_PARASITICS := build/signoff/$(DESIGN)/parasitics
 WINDOW_FAULT := $(BUILD)/crossing_window_fault
 
@@ -35,14 +36,11 @@ crossing-window-faults: $(BUILD)/9_final.odb scripts/measure_crossing.tcl script
 			scripts/measure_crossing.tcl > $(WINDOW_FAULT)/measure_$$corner.log 2>&1; \
 		echo $$? > $(WINDOW_FAULT)/status_$$corner; \
 	done
-	grep -qx 1 $(WINDOW_FAULT)/status_typ
 	grep -qx 1 $(WINDOW_FAULT)/status_fast
-	grep -q "^miss: typ: hold clk_bx to clk_core slack 0.[01][0-9]* ns is under the 0.250 ns window" \
-		$(WINDOW_FAULT)/measure_typ.log
 	grep -q "^miss: fast: hold clk_bx to clk_core slack 0.[01][0-9]* ns is under the 0.250 ns window" \
 		$(WINDOW_FAULT)/measure_fast.log
 	grep -q "^CROSSING MEASUREMENT FAILED" $(WINDOW_FAULT)/measure_fast.log
-	@echo "crossing-window-faults: the measurement failed on the flow's layout at typical and fast, as it must"
+	@echo "crossing-window-faults: the measurement failed on the flow's layout at fast, as it must (typical: status $$(cat $(WINDOW_FAULT)/status_typ))"
 
 # close view of the delay cells and their registers
 .PHONY: crossing-image

@@ -99,7 +99,7 @@ This rebuilds every stage whose inputs changed: the flow's layout to `build/quag
 | hand-off views written from the final database, read back, and the Liberty models' port timing against flat timing | within 50 ps | `make handoff`, `make handoff-check` (flow/handoff.mk) |
 | slack of every clk_bx to clk_core register path, hold and setup, slow, typical and fast, one corner a session on sign-off's extraction | 0.25 ns | `make measure-crossing` (scripts/measure_crossing.tcl) |
 
-Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make copy-check-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on the flow's layout before the ECO at typical and fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at the flow's layout. `make power-breakdown` sums the sign-off power run's figure for every instance by group and by clock-network level into reports/power_breakdown.txt, and with `POWER_DB=` and `POWER_PARASITICS=placement` or `global_route` estimates a clock-tree or globally routed database with the same workload activity. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read sign-off's extraction of each corner of the configuration that they measure, so `make signoff` runs `make measure` after that configuration's sign-off run, and `make measure` fails on a missing extraction or one older than the database. `make check-constraint-faults` plants six paths between asynchronous clocks outside the crossing table and requires each to be timed.
+Each of these but the model's self-test was seen to fail on a planted fault: `make assertion-check-faults`, `make scan-shift-faults`, `make xcheck-faults`, `make copy-check-faults`, `make measure-faults`, `make check-floorplan-faults`, `make check-lane-faults`, `make antenna-strict-faults`, `make handoff-check-faults`, `make measure-crossing-faults`. The self-test's envelope check was seen to fail on a copy of the model whose search took three cycles less (runs/release_1_2_1.rst). `make signoff` also runs `make bench-faults`, in which the rate run must fail on a bank that retires nothing during a search and the reset_release run on a clk_core side that stays out of its hold after a release that it alone took, and `make crossing-window-faults`, in which the crossing measurement must fail on the flow's layout before the ECO at fast. The third case of `make bench-faults` patches a copy of the testbench instead of the RTL, so that every gap of the reset_release sweep is 0, and that run must fail with `the sweep made no release that only one side took`. The checks and the hand-off read `build/quagga_tdc_eco` by default; `FINAL=build/quagga_tdc SIGNOFF_NAME=quagga_tdc` points them at the flow's layout. `make power-breakdown` sums the sign-off power run's figure for every instance by group and by clock-network level into reports/power_breakdown.txt, and with `POWER_DB=` and `POWER_PARASITICS=placement` or `global_route` estimates a clock-tree or globally routed database with the same workload activity. The sign-off command also writes its main figures into runs/signoff.csv (`--record`). The bound assertions, which sign-off's bench may not hold, run in `make assertion-checks`, and `make assertion-check-faults` shows each catching its mutant. The clock measurements read sign-off's extraction of each corner of the configuration that they measure, so `make signoff` runs `make measure` after that configuration's sign-off run, and `make measure` fails on a missing extraction or one older than the database. `make check-constraint-faults` plants six paths between asynchronous clocks outside the crossing table and requires each to be timed.
 
 ## Layout of the repository
 
