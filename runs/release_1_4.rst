@@ -52,7 +52,7 @@ On the crossing ECO's database model-check, assertion-checks, assertion-check-fa
     miss: func slow: gen_group[0].u_matcher.issue_addr[1]$_DFFE_PN0P_/CLK arrives -0.246 ns from the mean, plan +0.00 ns
     SKEW SCHEDULE CHECK FAILED: 27 misses
 
-The 26 late registers are matcher registers of gen_group[3] at +0.152 to +0.183 ns, on leaf nets whose clock ECO correction was refused because the net before their driver already has 8 loads (FLW-0086). The SRAM clock pins lie at -0.925 to -1.045 ns at slow against -0.95, after the clock ECO took buffers out of the two derandomizer B_CLK branches on the scaled extraction. ``make crossing-window-faults`` failed because its premise no longer holds: the flow's layout before the crossing ECO already keeps 0.287 ns of clk_bx to clk_core hold at typical, so the measurement failed only at fast (0.189 ns) where the check requires both. The crossing ECO still added delay cells for the fast corner. The crossing measurement itself passed on the ECO's database.
+The 26 late registers are matcher registers of gen_group[3] at +0.152 to +0.183 ns, on leaf nets whose clock ECO correction was refused because the net before their driver already has 8 loads (FLW-0086). The SRAM clock pins lie at -0.925 to -1.045 ns at slow against -0.95, after the clock ECO took buffers out of the two derandomizer B_CLK branches on the scaled extraction. ``make crossing-window-faults`` failed because its premise no longer held: the flow's layout before the crossing ECO already keeps 0.287 ns of clk_bx to clk_core hold at typical, so the measurement failed only at fast (0.189 ns) where the check required both. The crossing ECO still added delay cells for the fast corner, and the crossing measurement passed on the ECO's database. The planted fault now requires the failure at fast only and reports typical, and on this build it then passed (``the measurement failed on the flow's layout at fast, as it must (typical: status 0)``).
 
 The hand-off check stopped on the model's constraints::
 
