@@ -58,7 +58,7 @@ The hand-off check stopped on the model's constraints::
 
     [ERROR FLW-0096] read_sdc build/quagga_tdc_eco/handoff_work/top_func_slow.sdc: [WARNING STA-0363] pin 'u_apb.u_config_acknowledge.first_stage$_DFF_PN0_/D' not found.
 
-The crossing exceptions now name pins inside the block, and the top that instantiates the Liberty model has no such pins. 5e18b3b leaves commands on pins out of the model's constraints, since the model carries no path between them, and keeps them for the flat netlist. ``make handoff-check`` then passed on this build's crossing ECO: every view read back in both modes at every corner, and 3,000 port checks within 50 ps of flat timing.
+The crossing exceptions now name pins inside the block, and the top that instantiates the Liberty model has no such pins. 5e18b3b leaves commands on pins out of the model's constraints, since the model carries no path between them, and keeps them for the flat netlist. ``make handoff-check`` then passed on this build's crossing ECO: every view read back in both modes at every corner, and 3,000 port checks within 50 ps of flat timing (the largest departure 46 ps, trg_bcr setup at slow, against 4 ps in release 1.3). ``make handoff-check-faults`` still failed on each of its planted faults, as it must.
 
 Causes and mends
 ----------------
