@@ -93,4 +93,41 @@ It inserted 11 hold buffers and routed 99 nets again, and ended with setup 0.000
 Builds of 74ce675 and 0f6b082
 -----------------------------
 
-One ``make signoff`` on a clean clone of 74ce675 with an empty build folder was started at 15:50, again with ``--record`` on the main configuration, and was stopped at 17:03 in its first repair round, once the trial had shown its clock-gate mend to break the skew limit. The same clone was then moved to 0f6b082 and ``make signoff`` started again in the same build folder at 17:03. The stages up to detailed routing, whose inputs are unchanged, were kept, and every stage from the clock ECO on runs again. That build had not ended when this record was written, so release 1.4 is not signed off, and signoff/pending lists the items that the build of a7c1ab4 failed, with their figures.
+One ``make signoff`` on a clean clone of 74ce675 with an empty build folder was started at 15:50, again with ``--record`` on the main configuration, and was stopped at 17:03 in its first repair round, once the trial had shown its clock-gate mend to break the skew limit. The same clone was then moved to 0f6b082 and ``make signoff`` started again in the same build folder at 17:03. The stages up to detailed routing, whose inputs had not changed, were kept, and every stage from the clock ECO on ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 15:50 to 15:56
+     - frozen outline: core 2,518.56 x 1,145.34 um, die 2,537.76 x 1,160.46 um, starting utilization 53.1%
+   * - clock tree, global and detailed route
+     - to 16:39
+     - no overflow, 0 violations
+   * - clock ECO (0f6b082 from here)
+     - 17:03 to 17:08
+     - 5 scheduled pins more than 0.15 ns from plan (worst 0.236 ns), 4 edits; two late leaves refused (FLW-0083)
+   * - four repair rounds
+     - 17:08 to 18:17
+     - setup before each round -1.311, -1.045, -0.368 and -0.023 ns; 2,792, 678, 166 and 76 nets routed again; the fourth round delayed two registers' clocks and moved no clock gate's padding; -0.029 ns after it on the flow's extraction
+   * - finishing
+     - to 18:19
+     -
+
+Sign-off of the flow's layout (main configuration, ``--record``)::
+
+    OPEN  electrical   ...
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst gen_group[3].u_l1_bank.u_sram.u_macro/B_ADDR[2] 0.7559 ns (at most 0.5952), gen_group[3].u_l1_bank.u_sram.u_macro/B_ADDR[4] 0.7395 ns (at most 0.5952)
+    OPEN  slack        ...
+            fail setup/func/slow_1p08V_125C: -0.029002 ns (at least 0), gen_group[3].u_matcher.queue_following[1]$_DFFE_PN0P_/Q to gen_group[3].u_matcher.current_wrap$_DFF_PN0_/D; 1 of 17713 endpoints miss, by 0.029 ns in all
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail pending/*: nothing fails under the pending row quagga_tdc:goals: remove the row
+    SIGNOFF FAIL quagga_tdc (not signed off): 26 passed; failed: goals; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The frozen outline met the die-area goal (2,944,969 um2), and the goals check failed only on the pending row of the build of a7c1ab4, which the checkout of 0f6b082 still carried. Every other check passed, drc (2,917 s) and lvs among them. The recorded figures: workload power 26.431 mW, cell area 905,344 um2, wire length 3,272,540 um, setup -0.029 ns, hold +0.050 ns, 52,031 timed endpoints, 31 exceptions over 17,602 endpoints. They are committed as the flow's layout's rows of runs/signoff.csv, since the flow's stages of the present code are those of 0f6b082.
+
+The fourth round's electrical repair did not hold the SRAM pins of gen_group[3]: the B_ADDR nets of that bank came back from the reroute over the limit, as A_ADDR[5] and the derandomizer's B_DOUT pins had in the build of a7c1ab4. No clock gate's enable missed setup in this layout, so the padding move made no edit. The crossing ECO, its sign-off run, the project checks and the hand-off of this build had not ended when this record was written.
+

@@ -80,3 +80,4 @@ build_a7c1ab4,a7c1ab4,4,sign-off (ECO),-0.266,-0.352,0.039,0,0,,ECO configuratio
 trial_round4_74ce675,74ce675,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,-0.159,0,,,4 clock gates and 1 register delayed; 71 hold buffers; hold -0.159 ns at slow after routing (flow's extraction)
 trial_round5_74ce675,74ce675,4,an ordinary repair round after the trial of 74ce675's fourth round,-0.068,-0.068,0.021,0,,,48 hold buffers; setup miss from gen_group[3].u_matcher.fifo_count[0] into u_derandomizer.u_sram0.u_macro
 trial_round4_0f6b082,0f6b082,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,0.040,0,,,4 clock gates with 2 to 5 padding buffers moved; 11 hold buffers; clk_core skew 0.575 ns at slow on the flow's extraction; 27 scheduled registers outside 150 ps
+build_0f6b082,0f6b082,4,sign-off,-0.029,-0.029,0.050,0,0,905344,flow's configuration in the folder of the stopped build of 74ce675: SIGNOFF FAIL (goals only on an unused pending row); open: slack and electrical (3 SRAM B_ADDR pins); 26 passed; power 26.431 mW; die 2944969 um2

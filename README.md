@@ -8,7 +8,7 @@ The picture is the final layout of release 1.3, the crossing ECO's final databas
 
 ## Status
 
-Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The first build, one `make signoff` on a clean clone of a7c1ab4 with an empty build folder, ended SIGNOFF FAIL on both configurations: setup -0.266 ns at slow at the enable of a matcher output FIFO clock gate, three SRAM pins over their slew and load limits, and a die of 2,957,400 um2 against the frozen outline's 2,945,000 (runs/release_1_4.rst). Of the project checks, `make measure`, which now reads sign-off's extraction, found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps. The crossing measurement's planted fault and the hand-off check also failed there, on premises that the new layout and constraints no longer met, and both passed on that build's databases once mended. 74ce675 keeps the frozen outline in the floorplan and repairs the electrical limits in the fourth routed repair round, and 0f6b082 lets that round move a clock gate's padding in front of its clock pin where the enable misses setup. On a copy of the a7c1ab4 build's third-round database that round met setup and hold and the clock tree limits on the flow's extraction, while 27 scheduled matcher registers stayed outside their tolerance. The build of 0f6b082 had not ended when this status was written. `signoff/pending` lists the three items of both configurations and the clock measurements with their figures.
+Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The first build, one `make signoff` on a clean clone of a7c1ab4 with an empty build folder, ended SIGNOFF FAIL on both configurations: setup -0.266 ns at slow at the enable of a matcher output FIFO clock gate, three SRAM pins over their slew and load limits, and a die of 2,957,400 um2 against the frozen outline's 2,945,000 (runs/release_1_4.rst). Of the project checks, `make measure`, which now reads sign-off's extraction, found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps. The crossing measurement's planted fault and the hand-off check also failed there, on premises that the new layout and constraints no longer met, and both passed on that build's databases once mended. 74ce675 keeps the frozen outline in the floorplan and repairs the electrical limits in the fourth routed repair round, and 0f6b082 lets that round move a clock gate's padding in front of its clock pin where the enable misses setup. On a copy of the a7c1ab4 build's third-round database that round met setup and hold and the clock tree limits on the flow's extraction, while 27 scheduled matcher registers stayed outside their tolerance. The build of 0f6b082, with the frozen outline, met the die area and every sign-off check of the flow's layout but two: setup -0.029 ns at slow at gen_group[3].u_matcher.current_wrap, and three B_ADDR pins of gen_group[3]'s SRAM at up to 0.756 ns of slew against 0.595. Its crossing ECO, project checks and hand-off had not ended when this status was written. `signoff/pending` lists slack and electrical of both configurations, from the build of 0f6b082, and the clock measurements of the build of a7c1ab4, with their figures. runs/signoff.csv holds the flow's layout's figures from the build of 0f6b082.
 
 Release 1.3 is the last signed-off release. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
 
@@ -25,7 +25,7 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
 | 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
 | 1.3 | e075c21 | d14fe11 | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
-| 1.4 | a7c1ab4, then 74ce675 and 0f6b082 | | not signed off: the build of a7c1ab4 failed slack, electrical and goals on both configurations; the build of 0f6b082 had not ended | runs/release_1_4.rst, runs/faults_1_3.rst |
+| 1.4 | a7c1ab4, then 74ce675 and 0f6b082 | | not signed off: the build of a7c1ab4 failed slack, electrical and goals on both configurations; the build of 0f6b082 left slack (-0.029 ns) and electrical (3 SRAM pins) open on the flow's layout | runs/release_1_4.rst, runs/faults_1_3.rst |
 
 Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst). The build of 43f4c4f, the first with the new clock trees, ended SIGNOFF FAIL at 26.111 mW (setup -0.141 ns at slow on 14 endpoints, 163 ps at two clock pins, and the record of release 1.2.1's figures; runs/clock_power.rst).
 
