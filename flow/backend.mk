@@ -37,7 +37,9 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 # with 6 resized cells, and its rerouted nets left -0.058 ns on two endpoints (sign-off's figure too). Three
 # rounds repair. A fourth repairs the electrical limits, gives the next size to clock buffers whose clock pins see
 # too much slew, mends the remaining setup misses with a delayed clock at the capturing register, not on the data
-# path, moves a clock gate's padding in front of its clock pin where its enable misses setup, and then repairs hold
+# path, moves a clock gate's padding in front of its clock pin where its enable misses setup, and then repairs hold.
+# A closing round makes only local edits, since in the build of 0f6b082 the fourth round's repair of the SRAM
+# address nets did not survive their reroute (0.756 ns at slow against 0.595) and it left -0.029 ns of setup
 .PHONY: eco
 eco: $(BUILD)/8_eco.odb
 ECO_INPUTS := flow/eco.tcl flow/antenna.tcl flow/fixed_cells.tcl flow/scale_spef.py scripts/clock_arrival.tcl flow/skew_schedule.txt \
@@ -74,13 +76,25 @@ $(BUILD)/8_eco3.odb: $(BUILD)/stamps/eco3
 	ECO_STEP=extract ECO_FROM=8_eco2 ECO_TO=8_eco3 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco3_extract.log
 	ECO_STEP=repair ECO_FROM=8_eco2 ECO_TO=8_eco3 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco3.log
 
-$(BUILD)/stamps/eco: $(BUILD)/8_eco3.odb $(ECO_INPUTS) FORCE
+$(BUILD)/stamps/eco4: $(BUILD)/8_eco3.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/8_eco4.odb: $(BUILD)/stamps/eco4
+	ECO_STEP=extract ECO_FROM=8_eco3 ECO_TO=8_eco4 $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco4_extract.log
+	ECO_STEP=repair ECO_FROM=8_eco3 ECO_TO=8_eco4 ECO_CLOCK_SLEW=0.18 ECO_USEFUL_SKEW=0.1 $(BACKEND) flow/eco.tcl 2>&1 \
+		| tee $(BUILD)/logs/8_eco4.log
+
+# closing round
+# scheduled registers that the rounds took more than 0.1 ns off their plan, the drivers of SRAM inputs over 0.45 ns
+# of slew at slow, setup by cell sizes alone, and a nearer diode for SRAM inputs whose metal before their diode
+# joins nears the antenna ratio
+$(BUILD)/stamps/eco: $(BUILD)/8_eco4.odb flow/eco.tcl flow/close.tcl flow/sram_diodes.tcl flow/antenna.tcl \
+		flow/fixed_cells.tcl flow/scale_spef.py scripts/clock_arrival.tcl flow/skew_schedule.txt constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco
-	ECO_STEP=extract ECO_FROM=8_eco3 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
-	ECO_STEP=repair ECO_FROM=8_eco3 ECO_TO=8_eco ECO_CLOCK_SLEW=0.18 ECO_USEFUL_SKEW=0.1 $(BACKEND) flow/eco.tcl 2>&1 \
-		| tee $(BUILD)/logs/8_eco.log
+	ECO_STEP=extract ECO_FROM=8_eco4 ECO_TO=8_eco $(BACKEND) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_extract.log
+	ECO_FROM=8_eco4 ECO_TO=8_eco $(BACKEND) flow/close.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
 
 # fill, final database, DEF, netlist, parasitics and GDS
 # the same steps finish the flow's layout in $(BUILD) and the crossing ECO in $(ECO_BUILD), each from the 8_eco.odb of

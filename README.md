@@ -117,4 +117,4 @@ Each of these but the model's self-test was seen to fail on a planted fault: `ma
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
 
-The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan` (the frozen outline), `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets on the extraction scaled as sign-off reads the slow and fast corners, three rounds of repair with extracted parasitics, and a fourth that repairs the electrical limits, sizes up clock buffers with slow clock pins, delays the clock of the registers and clock gates with the least setup slack and then repairs hold), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to the flow's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
+The stages, each saving its database in `build/quagga_tdc/`, are `make synth`, `floorplan` (the frozen outline), `scan` (scan replacement and power grid), `place` (the hit input registers and the SRAM port registers fixed beside their pins, then global and detailed placement), `cts` (scan stitching, clock trees, skew schedule, repair), `groute`, `route`, `eco` (a clock ECO that brings the scheduled pins to their plan on the routed clock nets on the extraction scaled as sign-off reads the slow and fast corners, three rounds of repair with extracted parasitics, and a fourth that repairs the electrical limits, sizes up clock buffers with slow clock pins, delays the clock of the registers and clock gates with the least setup slack and then repairs hold, and a closing round of local edits that brings scheduled registers more than 0.1 ns off their plan back toward it, sizes up the drivers of SRAM inputs over 0.45 ns of slew at slow, mends setup by cell sizes alone and gives a nearer diode to SRAM inputs whose metal before their diode joins nears the antenna ratio), `finish` (fill, final database, DEF, netlist, parasitics, GDS and picture). The crossing ECO then works in `build/quagga_tdc_eco/`: `make eco-crossing` adds the delay cells to the flow's final database and routes their nets, and `make eco-finish` runs the same finishing steps on it and draws the delay cells beside their registers (`make crossing-image`). A stage reruns when the content of its inputs changes. `make synth EDGE_FIFO_DEPTH=N` builds a trial synthesis into its own folder. `make power-sources` writes the IR feed points from the final database. `make measure-crossing` writes the slack of the clk_bx to clk_core register paths at each corner, one corner a session on sign-off's extraction, into reports/measure_crossing.txt of the final database's folder, and fails on any slack under the 0.25 ns window that the integration notes allow between the two clock pins.
