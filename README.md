@@ -8,7 +8,7 @@ The picture is the final layout of release 1.3, the crossing ECO's final databas
 
 ## Status
 
-Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The first build, one `make signoff` on a clean clone of a7c1ab4 with an empty build folder, ended SIGNOFF FAIL on both configurations: setup -0.266 ns at slow at the enable of a matcher output FIFO clock gate, three SRAM pins over their slew and load limits, and a die of 2,957,400 um2 against the frozen outline's 2,945,000 (runs/release_1_4.rst). Of the project checks, `make measure`, which now reads sign-off's extraction, found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps. The crossing measurement's planted fault and the hand-off check also failed there, on premises that the new layout and constraints no longer met, and both passed on that build's databases once mended. 74ce675 keeps the frozen outline in the floorplan and repairs the electrical limits in the fourth routed repair round, and 0f6b082 lets that round move a clock gate's padding in front of its clock pin where the enable misses setup. On a copy of the a7c1ab4 build's third-round database that round met setup and hold and the clock tree limits on the flow's extraction, while 27 scheduled matcher registers stayed outside their tolerance. The build of 0f6b082, with the frozen outline, met the die area and every sign-off check of the flow's layout but two: setup -0.029 ns at slow at gen_group[3].u_matcher.current_wrap, and three B_ADDR pins of gen_group[3]'s SRAM at up to 0.756 ns of slew against 0.595. Its crossing ECO, project checks and hand-off had not ended when this status was written. `signoff/pending` lists slack and electrical of both configurations, from the build of 0f6b082, and the clock measurements of the build of a7c1ab4, with their figures. runs/signoff.csv holds the flow's layout's figures from the build of 0f6b082.
+Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The build of a7c1ab4 ended SIGNOFF FAIL on both configurations, on setup (-0.266 ns at slow), three SRAM pins over their slew and load limits and a die of 2,957,400 um2 against the frozen outline's 2,945,000, and `make measure` found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps (runs/release_1_4.rst). 74ce675 keeps the frozen outline in the floorplan, and 0f6b082 lets the fourth routed repair round move a clock gate's padding in front of its clock pin. The build of 0f6b082 met the die area and every sign-off check but two, setup (-0.029 ns at slow at gen_group[3].u_matcher.current_wrap) and three address pins of gen_group[3]'s SRAM at up to 0.756 ns of slew against 0.595. On its crossing ECO, `make measure` found a skew of 0.441 ns and three scheduled registers 0.19 to 0.21 ns off their plan, and the stricter antenna check one SRAM address input at a ratio of 213 against 200. f7dce25 adds a closing routed repair round for these four misses. Run in the folder of the 0f6b082 build without its diode swap, it gave the flow's layout setup +0.118 ns and hold +0.041 ns at sign-off, with every other sign-off check passed, workload power 26.437 mW, and these figures are the flow's layout's rows of runs/signoff.csv. The closing round with the diode swap, on the same fourth-round database, routed clean and left no SRAM input near the antenna ratio on the flow's extraction. `signoff/pending` lists the clock measurements of the build of 0f6b082.
 
 Release 1.3 is the last signed-off release. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
 
