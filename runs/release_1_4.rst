@@ -1,7 +1,7 @@
 Release 1.4 builds
 ==================
 
-Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and 0f6b082 replaces its mend of the clock gates, which a trial showed to break the clock tree's skew. The build of 0f6b082 had not ended when this record was written.
+Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and 0f6b082 replaces its mend of the clock gates, which a trial showed to break the clock tree's skew. The build of 0f6b082 left setup, the slew of three SRAM address pins, three scheduled registers and one SRAM input's antenna ratio, which the closing round of f7dce25 mends.
 
 Build of a7c1ab4
 ----------------
@@ -131,3 +131,76 @@ The frozen outline met the die-area goal (2,944,969 um2), and the goals check fa
 
 The fourth round's electrical repair did not hold the SRAM pins of gen_group[3]: the B_ADDR nets of that bank came back from the reroute over the limit, as A_ADDR[5] and the derandomizer's B_DOUT pins had in the build of a7c1ab4. No clock gate's enable missed setup in this layout, so the padding move made no edit. The crossing ECO, its sign-off run, the project checks and the hand-off of this build had not ended when this record was written.
 
+The rest of the build of 0f6b082
+--------------------------------
+
+The crossing ECO added delay cells at the clk_bx registers and routed 26 nets again. Its sign-off run ended OPEN on the same setup endpoint (-0.029 ns) and the same three SRAM pins, with every other check passed. Of the project checks on its database, model-check, assertion-checks and their faults, bench-faults, xcheck, copy-check, scan-shift and check-floorplan passed, and three failed:
+
+- ``make antenna-strict``: 10 violations, Ant.b from Metal3 to TopMetal2 on two gate polygons inside gen_group[3]'s SRAM. They belong to the input flop behind A_ADDR[0] (net22751). That net leaves the pin on Metal2, runs about 300 um east on Metal3 to its sg13g2_buf_4, and meets its diode sram_diode_1320 only through Metal4, so at Metal3 the cumulative ratio is 0.91 + 48.75 + 163.6 = 213 against 200. check_antennas and the kit's deck count the diode and pass the net.
+- ``make measure``: clk_core skew 0.441 ns and insertion delay 2.133 ns at slow (within limits), every SRAM clock pin within its tolerance, and three scheduled registers outside it: gen_group[2].u_matcher.head_ptr[0] at -0.210 ns, gen_group[3].u_matcher.head_ptr[8] at +0.194 ns and gen_group[3].u_matcher.fetch_ptr[8] at +0.199 ns. The clock ECO had refused the two late leaves (FLW-0083, their driver's stage would take them too early), and the repair rounds moved the clock of the early one.
+- ``make crossing-window-faults``: the clone of 0f6b082 still carried the planted fault's old premise, mended in c4adbed.
+
+The hand-off had not ended when the session stopped, so this layout has no hand-off figures.
+
+Closing round
+-------------
+
+The fourth round repairs on estimates for its new cells and then reroutes them, and in two builds its repair of the SRAM address nets of gen_group[3] came back over the limit. f7dce25 adds a last routed stage, flow/close.tcl (8_eco4 to 8_eco), whose edits are local enough for the extraction before them to predict their result:
+
+- a scheduled register more than 0.1 ns late at slow and fast is hung on the net before its leaf buffer, where that net has fewer than 8 loads and the register keeps 0.05 ns of setup and of hold on the paths that it launches; one more than 0.1 ns early gets a buffer or delay cell at its clock pin, the size that brings it nearest its plan with 0.05 ns of hold and launch setup;
+- each driver of an SRAM input over 0.45 ns of slew at slow takes the next buffer size until the pin is under 0.45 ns;
+- setup is repaired by cell sizes alone (repair_timing without buffering, cloning, pin swaps or buffer removal), and hold as in the rounds;
+- flow/sram_diodes.tcl sums each SRAM input's metal ratio as the stricter deck does, from the routed wires and the SRAM LEF's gate and partial metal areas, until a diode or the driver joins; an input at 150 or more (three quarters of 200, since the wire areas come from centre lines) takes the nearest diode of a net whose own driver reaches its pin below Metal3, and that net takes the far diode.
+
+The estimate for net22751 is 216 against the deck's 213, and the next highest SRAM input reads 181 before the swap. Every database of the 0f6b082 build lists net22751 alone.
+
+Trials of the closing round
+---------------------------
+
+Each trial started from the 0f6b082 build's fourth-round database (8_eco4.odb) at eight threads, on the flow's extraction scaled as sign-off reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edits
+     - Nets routed again
+     - Result
+   * - threshold 0.075 ns, no diode swap
+     - 14 scheduled registers moved, 4 SRAM input drivers and 2 cells sized
+     - 24
+     - setup met, hold +0.041 ns, no SRAM input over 0.45 ns
+   * - threshold 0.1 ns, no diode swap (f7dce25 with empty diode procedures)
+     - 3 scheduled registers moved, 4 drivers and 2 cells sized
+     - 18
+     - the same; the build below
+   * - f7dce25
+     - the same, and net22751 takes sram_diode_1370 (19.0 um from its pin), net649 (A_BIST_MEN, tied low) takes sram_diode_1320
+     - 20
+     - 0 router violations, setup met, hold +0.041 ns, no SRAM input over 0.45 ns or near the antenna ratio
+
+The first threshold moved eleven registers that lay 0.075 to 0.088 ns from plan, within the tolerance, to about 0.06 ns on the other side, so 0.1 ns was kept. The drivers that were sized::
+
+    gen_group[3].u_l1_bank.u_sram.u_macro/B_ADDR[2]: slew 0.756 -> 0.415 ns at slow, place16021 sg13g2_buf_2 -> sg13g2_buf_4
+    gen_group[3].u_l1_bank.u_sram.u_macro/B_ADDR[4]: slew 0.739 -> 0.406 ns at slow, place16023 sg13g2_buf_2 -> sg13g2_buf_4
+    gen_group[3].u_l1_bank.u_sram.u_macro/A_ADDR[6]: slew 0.676 -> 0.373 ns at slow, place19409 sg13g2_buf_2 -> sg13g2_buf_4
+    gen_group[3].u_l1_bank.u_sram.u_macro/B_ADDR[7]: slew 0.580 -> 0.376 ns at slow, place16025 sg13g2_buf_4 -> sg13g2_buf_8
+
+The stricter deck on the whole GDS of the third trial's flow's layout (finished and streamed as the flow does, four threads, 15 minutes) reported no violation. On a clip around gen_group[3]'s SRAM it had reported the same 10 violations on the original GDS and none on the mended one.
+
+Closing round in the folder of the 0f6b082 build
+------------------------------------------------
+
+The clone of 0f6b082 was moved to a43c6bc with f7dce25's flow/backend.mk and flow/close.tcl and empty diode procedures, and the fourth round's files were renamed to 8_eco4 with their stamp, so that only the closing round and the stages after it ran. ``make signoff`` with ``--record`` on the main configuration started at 20:27.
+
+Sign-off of both configurations passed every check but slack and electrical, and those two failed only on their pending rows, which nothing failed under any more::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row quagga_tdc:electrical: remove the row
+    FAIL  slack        39 of 40 items passed
+            fail pending/*: nothing fails under the pending row quagga_tdc:slack: remove the row
+    figures: ... cell_area_um2=9.0539e+05 wire_length_um=3.2714e+06 power_mw=26.437 period_ns=8.3167 setup_slack_ns=0.11804 hold_slack_ns=0.041217 timed_endpoints=52031 exceptions=31 excepted_endpoints=17602 max_delays_ns=58.317
+
+drc and lvs passed on both. The main configuration's figures are the flow's layout's rows of runs/signoff.csv from 8b6310f on, since setup moved by 0.147 ns from the rows of the 0f6b082 build, near the record check's 2% of the period (0.166 ns).
+
+``make measure`` on the crossing ECO passed: clk_core skew 0.486 ns and insertion delay 2.178 ns at slow, every scheduled register within 0.15 ns (the matcher groups at -0.046 to +0.094 ns), every SRAM clock pin within its tolerance. The skew rose by 0.045 ns from the 0f6b082 build. model-check, the assertion checks and their faults, bench-faults, xcheck, copy-check, scan-shift, check-floorplan and crossing-window-faults passed. antenna-strict failed with the same 10 violations, since the diode swap was not in this run. The hand-off views read back in both modes at every corner, and 3,000 port checks lay within 50 ps of flat timing, the largest departure 43 ps (trg_bcr setup at slow; its cause was not investigated). The crossing measurement passed, with clk_bx to clk_core hold 0.945, 0.556 and 0.347 ns at slow, typical and fast.

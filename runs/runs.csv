@@ -81,3 +81,7 @@ trial_round4_74ce675,74ce675,4,fourth round on the third-round database of the a
 trial_round5_74ce675,74ce675,4,an ordinary repair round after the trial of 74ce675's fourth round,-0.068,-0.068,0.021,0,,,48 hold buffers; setup miss from gen_group[3].u_matcher.fifo_count[0] into u_derandomizer.u_sram0.u_macro
 trial_round4_0f6b082,0f6b082,4,fourth round on the third-round database of the a7c1ab4 build,0.000,0.000,0.040,0,,,4 clock gates with 2 to 5 padding buffers moved; 11 hold buffers; clk_core skew 0.575 ns at slow on the flow's extraction; 27 scheduled registers outside 150 ps
 build_0f6b082,0f6b082,4,sign-off,-0.029,-0.029,0.050,0,0,905344,flow's configuration in the folder of the stopped build of 74ce675: SIGNOFF FAIL (goals only on an unused pending row); open: slack and electrical (3 SRAM B_ADDR pins); 26 passed; power 26.431 mW; die 2944969 um2
+build_0f6b082_eco,0f6b082,4,sign-off (ECO) and project checks,-0.029,-0.029,0.050,0,0,,ECO configuration: OPEN on slack and electrical as the flow's layout; make measure: skew 0.441 ns and 3 scheduled registers outside 150 ps; antenna-strict: 10 violations (net22751 A_ADDR[0] of gen_group[3]); hand-off not ended
+trial_close_0075,f7dce25,4,closing round with a 0.075 ns threshold and no diode swap on the 0f6b082 fourth-round database,0.000,0.000,0.041,0,0,,14 scheduled registers moved; 4 SRAM input drivers and 2 cells sized; 24 nets routed again
+trial_close_f7dce25,f7dce25,4,closing round on the 0f6b082 fourth-round database,0.000,0.000,0.041,0,0,,3 scheduled registers moved; 4 SRAM input drivers and 2 cells sized; net22751 takes a nearer diode; 20 nets routed again; stricter antenna deck on the whole GDS: no violation
+build_close_0f6b082,f7dce25,4,sign-off,0.118,0.000,0.041,0,0,905389,closing round without the diode swap in the folder of the 0f6b082 build; both configurations pass every check but the unused pending rows of slack and electrical; power 26.437 mW; make measure passed (skew 0.486 ns); antenna-strict 10 violations
