@@ -175,6 +175,6 @@ The reset_release run sweeps gaps up to 13.8 ns. Longer gaps, where both sides t
 
 Release 1.3 closes setup on its new clock trees by delaying the clock of 32 registers in the last routed repair round. That round tests the hold of each delayed register's D pin only, and the scan input of gen_group[2].u_pairing.close_code[1] keeps 0.016 ns of hold at fast, which is the block's worst hold slack in sign-off. The clk_core skew at slow is 0.480 ns against the limit of 0.6 ns (0.330 ns in release 1.2.1), and u_derandomizer.u_sram0.u_macro/A_CLK lies 145 ps from its planned arrival at slow, against a tolerance of 150 ps. The flip-flops' own clock pins draw 12.5 mW, almost half of the workload power, and no register was gated in the RTL to reduce it.
 
-Release 1.4 is not signed off. Its first build, of a7c1ab4, failed setup at a matcher output FIFO gate's enable, three SRAM pin limits and the die area, and 27 scheduled matcher registers lay 0.152 to 0.246 ns from their plan at slow. The fourth routed round of 0f6b082 moves a gate's padding in front of its clock pin and met setup and hold in a trial on that build's third-round database, on the flow's extraction; the build of 0f6b082, with the frozen outline, left setup at -0.029 ns and three SRAM B_ADDR pins over their slew limit on the flow's layout (run record Release 1.4 builds). The review_cases run shows the aged-accept fault for a lowered OFFSET only, and the presetn and mode-switch cases rest on the model check. The copy check is a zero-delay simulation with an assumed aperture of 0.5 ns, not a timing proof. The pclk copy of the counters takes its value after power-up only from rst_core_n with pclk running.
+Release 1.4 is signed off on the build of 8b6310f. Its earlier builds missed setup, SRAM pin limits and the die area, and on sign-off's extraction up to 27 scheduled matcher registers lay outside their tolerance. The fourth routed round's repair of the SRAM address nets did not survive their reroute in two builds, so a closing round of local edits (f7dce25) mends what the rounds leave (run record Release 1.4 builds). That round judges its edits on the flow's extraction and reroutes only the touched nets. Its thresholds, 0.1 ns from plan, 0.45 ns of slew at an SRAM input and an antenna ratio of 150, are margins chosen on this layout and not derived. The SRAM antenna estimate takes wire areas from centre lines (216 against the stricter deck's 213 on the one net that it mended). clk_core's skew at slow is 0.486 ns, up from 0.441 ns before the closing round moved three scheduled registers. The hand-off's largest departure from flat timing is 43 ps (trg_bcr setup at slow) against 50 ps, and its cause was not investigated. The review_cases run shows the aged-accept fault for a lowered OFFSET only, and the presetn and mode-switch cases rest on the model check. The copy check is a zero-delay simulation with an assumed aperture of 0.5 ns, not a timing proof. The pclk copy of the counters takes its value after power-up only from rst_core_n with pclk running.
 
 The power estimates before routing in the run record Clock network power come from the project's own script with release 1.2.1's workload activity, placement parasitics and activity passed along the rebuilt clock trees. They sat 0.26 mW under sign-off's figure for release 1.2.1. In that script's session 768 pins of the final database take no activity and count as idle, while sign-off's own run annotates every pin, so its breakdowns of a signed-off layout sum sign-off's instance figures instead of its own.

@@ -1,7 +1,7 @@
 Release 1.4 builds
 ==================
 
-Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and 0f6b082 replaces its mend of the clock gates, which a trial showed to break the clock tree's skew. The build of 0f6b082 left setup, the slew of three SRAM address pins, three scheduled registers and one SRAM input's antenna ratio, which the closing round of f7dce25 mends.
+Release 1.4 carries the mends of the run record Faults of release 1.3 (code a7c1ab4) into a new layout. Its first build, of a7c1ab4, ended SIGNOFF FAIL on both configurations, on the clock gates' enables, three SRAM pins and the die area. 74ce675 mends the three causes, and 0f6b082 replaces its mend of the clock gates, which a trial showed to break the clock tree's skew. The build of 0f6b082 left setup, the slew of three SRAM address pins, three scheduled registers and one SRAM input's antenna ratio, which the closing round of f7dce25 mends. The release build of 8b6310f ended SIGNOFF PASS on both configurations, with every project check and the hand-off passed.
 
 Build of a7c1ab4
 ----------------
@@ -204,3 +204,54 @@ Sign-off of both configurations passed every check but slack and electrical, and
 drc and lvs passed on both. The main configuration's figures are the flow's layout's rows of runs/signoff.csv from 8b6310f on, since setup moved by 0.147 ns from the rows of the 0f6b082 build, near the record check's 2% of the period (0.166 ns).
 
 ``make measure`` on the crossing ECO passed: clk_core skew 0.486 ns and insertion delay 2.178 ns at slow, every scheduled register within 0.15 ns (the matcher groups at -0.046 to +0.094 ns), every SRAM clock pin within its tolerance. The skew rose by 0.045 ns from the 0f6b082 build. model-check, the assertion checks and their faults, bench-faults, xcheck, copy-check, scan-shift, check-floorplan and crossing-window-faults passed. antenna-strict failed with the same 10 violations, since the diode swap was not in this run. The hand-off views read back in both modes at every corner, and 3,000 port checks lay within 50 ps of flat timing, the largest departure 43 ps (trg_bcr setup at slow; its cause was not investigated). The crossing measurement passed, with clk_bx to clk_core hold 0.945, 0.556 and 0.347 ns at slow, typical and fast.
+
+Release build of 8b6310f
+------------------------
+
+One ``make signoff`` on a clean clone of 8b6310f with an empty build folder, started at 21:19, with no option: the main configuration was held to the rows of runs/signoff.csv and the ECO configuration recorded its own (runs/images/final_8b6310f.png, the crossing ECO's final database). Every database up to the closing round's (8_route, 8_clock, 8_eco1 to 8_eco4, and 8_eco) was byte for byte the one of the folder of the 0f6b082 build and of the third trial above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 21:19 to 21:24
+     - 38,194 synthesized cells; starting utilization 53.1%
+   * - clock tree, global and detailed route
+     - to 22:12
+     - no overflow, 0 violations
+   * - clock ECO
+     - to 22:18
+     - 5 scheduled pins more than 0.15 ns from plan, 4 edits, two late leaves refused (FLW-0083)
+   * - four repair rounds
+     - 22:18 to 23:29
+     - setup before each round -1.311, -1.045, -0.368 and -0.023 ns; 2,792, 678, 166 and 76 nets routed again
+   * - closing round
+     - to 23:37
+     - 3 scheduled registers moved, 4 SRAM input drivers and 2 cells sized, one diode swap, 20 nets routed again; setup met, hold +0.041 ns on the flow's extraction
+   * - crossing ECO
+     - to 23:49
+     - 13 delay cells, 26 nets routed again
+   * - sign-off of both configurations
+     - to 00:42
+     - SIGNOFF PASS, SIGNOFF PASS
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS quagga_tdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS quagga_tdc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+On the crossing ECO: setup +0.118 ns at slow (func), hold +0.156, +0.090 and +0.041 ns at slow, typical and fast, workload power 26.437 mW (clock network 9.171 mW), the worst SRAM input slew 0.437 ns against 0.595 and load 43.36 fF against 64, clock pin slew 112.9 ps at typical, static IR drop 0.042%, drc 0, lvs clean. The figures that the ECO configuration recorded are its rows of runs/signoff.csv.
+
+The project checks passed on the ECO's final database: model-check, assertion-checks (12 runs), assertion-check-faults, bench-faults, xcheck, copy-check (36 resets), scan-shift (8 chains), check-floorplan (hit input registers at most 32.1 um from their pins), antenna-strict (no violation), crossing-window-faults (the measurement failed on the flow's layout at fast, as it must), and ``make measure``: clk_core skew 0.486 ns and insertion delay 2.178 ns at slow, every scheduled pin within 150 ps of its plan (SRAM pins -0.953 to -1.061 ns at slow against -0.95, matcher registers -0.046 to +0.094 ns), hold buffers 0.95% of the standard-cell area.
+
+The hand-off views were written from the ECO's final database and read back in both modes at every corner, the GDS check passed, and 3,000 port checks lay within 50 ps of flat timing. The largest departure is 43 ps, trg_bcr setup at slow (flat -0.209 ns, model -0.166 ns); its cause was not investigated. The crossing measurement passed, with clk_bx to clk_core hold 0.945, 0.556 and 0.347 ns and setup 2.536, 4.707 and 5.917 ns at slow, typical and fast. ``make signoff`` ended at 01:27 with exit status 0.
+
+Still open after the release: the hand-off's 43 ps departure at trg_bcr, the closing round's thresholds, which are margins and not derived, and the weaknesses that the design review lists.
+

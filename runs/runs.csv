@@ -85,3 +85,4 @@ build_0f6b082_eco,0f6b082,4,sign-off (ECO) and project checks,-0.029,-0.029,0.05
 trial_close_0075,f7dce25,4,closing round with a 0.075 ns threshold and no diode swap on the 0f6b082 fourth-round database,0.000,0.000,0.041,0,0,,14 scheduled registers moved; 4 SRAM input drivers and 2 cells sized; 24 nets routed again
 trial_close_f7dce25,f7dce25,4,closing round on the 0f6b082 fourth-round database,0.000,0.000,0.041,0,0,,3 scheduled registers moved; 4 SRAM input drivers and 2 cells sized; net22751 takes a nearer diode; 20 nets routed again; stricter antenna deck on the whole GDS: no violation
 build_close_0f6b082,f7dce25,4,sign-off,0.118,0.000,0.041,0,0,905389,closing round without the diode swap in the folder of the 0f6b082 build; both configurations pass every check but the unused pending rows of slack and electrical; power 26.437 mW; make measure passed (skew 0.486 ns); antenna-strict 10 violations
+release_1_4,8b6310f,4,sign-off,0.118,0.000,0.041,0,0,905598,release build from a clean clone with an empty build folder: SIGNOFF PASS on both configurations; power 26.437 mW; make measure: skew 0.486 ns, every scheduled pin within 150 ps; every project check passed

@@ -8,9 +8,9 @@ The picture is the final layout of release 1.3, the crossing ECO's final databas
 
 ## Status
 
-Release 1.4 is **not signed off**. Its code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept now retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The build of a7c1ab4 ended SIGNOFF FAIL on both configurations, on setup (-0.266 ns at slow), three SRAM pins over their slew and load limits and a die of 2,957,400 um2 against the frozen outline's 2,945,000, and `make measure` found clk_core's skew at 0.612 ns at slow and 27 scheduled matcher registers outside 150 ps (runs/release_1_4.rst). 74ce675 keeps the frozen outline in the floorplan, and 0f6b082 lets the fourth routed repair round move a clock gate's padding in front of its clock pin. The build of 0f6b082 met the die area and every sign-off check but two, setup (-0.029 ns at slow at gen_group[3].u_matcher.current_wrap) and three address pins of gen_group[3]'s SRAM at up to 0.756 ns of slew against 0.595. On its crossing ECO, `make measure` found a skew of 0.441 ns and three scheduled registers 0.19 to 0.21 ns off their plan, and the stricter antenna check one SRAM address input at a ratio of 213 against 200. f7dce25 adds a closing routed repair round for these four misses. Run in the folder of the 0f6b082 build without its diode swap, it gave the flow's layout setup +0.118 ns and hold +0.041 ns at sign-off, with every other sign-off check passed, workload power 26.437 mW, and these figures are the flow's layout's rows of runs/signoff.csv. The closing round with the diode swap, on the same fourth-round database, routed clean and left no SRAM input near the antenna ratio on the flow's extraction. `signoff/pending` lists the clock measurements of the build of 0f6b082.
+Release 1.4 is signed off. One `make signoff` on a clean clone of 8b6310f, with an empty build folder, built the flow's layout and the crossing ECO on its final database and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO) each ended **SIGNOFF PASS**, the power and die-area goals included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_4.rst). `signoff/pending` is empty. The code mends five faults of release 1.3 (runs/faults_1_3.rst): an aged accept retires against its own offset, the APB copies are four-phase and presetn leaves the counters readable, the crossing exceptions end only at the synchronizer first stages and at the registers of the two qualified words, and the clock figures are measured on sign-off's extraction of each corner. The layout keeps release 1.3's frozen outline, and a closing routed repair round (f7dce25) brings three scheduled registers back to their plan, sizes up four SRAM address drivers and two cells on the last setup path, and gives one SRAM address input a nearer antenna diode. The builds of a7c1ab4 and 0f6b082 before it failed sign-off on setup, SRAM pin slew and, in the first, the die area.
 
-Release 1.3 is the last signed-off release. One `make signoff` on a clean clone of e075c21, with an empty build folder, built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
+Release 1.3 was signed off by one `make signoff` on a clean clone of e075c21, with an empty build folder, which built the flow's layout and the crossing ECO on its final database, and ran the whole sign-off command on both configurations: `signoff/quagga_tdc.toml` (the flow's layout) and `signoff/quagga_tdc_eco.toml` (the crossing ECO, with [frozen] against the flow's layout) each ended **SIGNOFF PASS**, the goal of at most 33.5 mW of workload power included. Every project check, the crossing measurement and the hand-off check then passed on the ECO's final database (runs/release_1_3.rst). `signoff/pending` is empty. The commits after e075c21 add only records, documents and the breakdown script's level names.
 
 Release 1.3 is a new layout with release 1.2.1's RTL, constraints, outline, floorplan, pins and testbench. Its clock trees were rebuilt for power: sg13g2_buf_4 leaf clusters under sg13g2_buf_8 levels with no dummy loads in place of sg13g2_buf_16 throughout, each clock gate padded behind its output so that its padding switches only while the gate is open, and lighter region drivers and SRAM branches. The workload power at typical fell from 37.31 to 26.27 mW, the clock network from 20.14 to 9.25 mW (runs/clock_power.rst). A fourth routed repair round sizes up the clock buffers of slow clock pins and delays the clock of 32 registers with little setup slack. The crossing ECO of release 1.2 runs on the new layout and adds 17 delay cells at 16 registers.
 
@@ -25,44 +25,44 @@ Releases are named by the commit of their code, that is the commit that `make si
 | 1.2 | 6075b0a | d883703 | SIGNOFF PASS, both configurations | runs/release_1_2.rst, runs/crossing_eco.rst |
 | 1.2.1 | 685d864 | cd089d6 | SIGNOFF PASS, both configurations | runs/release_1_2_1.rst |
 | 1.3 | e075c21 | d14fe11 | SIGNOFF PASS, both configurations, power goal included | runs/release_1_3.rst, runs/clock_power.rst |
-| 1.4 | a7c1ab4, then 74ce675 and 0f6b082 | | not signed off: the build of a7c1ab4 failed slack, electrical and goals on both configurations; the build of 0f6b082 left slack (-0.029 ns) and electrical (3 SRAM pins) open on the flow's layout | runs/release_1_4.rst, runs/faults_1_3.rst |
+| 1.4 | 8b6310f (after the builds of a7c1ab4 and 0f6b082) | the commit that adds this row | SIGNOFF PASS, both configurations, power and die-area goals included | runs/release_1_4.rst, runs/faults_1_3.rst |
 
 Builds between the releases are recorded in runs/ as well. The build of d90418c continued on fddf95a ended SIGNOFF PASS over two invocations in one folder, and the build of 51f9159 ended SIGNOFF FAIL (setup -0.058 ns at slow, unused pending rows, four antenna diodes across a clock lane edge; runs/channel_height.rst). The build of 43f4c4f, the first with the new clock trees, ended SIGNOFF FAIL at 26.111 mW (setup -0.141 ns at slow on 14 endpoints, 163 ps at two clock pins, and the record of release 1.2.1's figures; runs/clock_power.rst).
 
-Every figure in the table is from the release 1.3 build, that is the `make signoff` run of e075c21, on the ECO configuration and the ECO's final database, apart from the trial synthesis row. The RTL, constraints and flow have changed since, so the table describes release 1.3's layout and not a build of the present code. Its clock figures were measured on the nominal extraction at every corner; on sign-off's reading of the slow corner u_derandomizer.u_sram0.u_macro/A_CLK of release 1.3's routed database lies 172 ps from its plan (runs/faults_1_3.rst).
+Every figure in the table is from the release 1.4 build, that is the `make signoff` run of 8b6310f, on the ECO configuration and the ECO's final database, apart from the trial synthesis row. The clock figures are measured on sign-off's extraction of each corner.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Workload power at typical | at most 33.5 mW (10% below release 1.2.1's 37.31 mW) | 26.27 mW (clock network 9.25 mW) | sign-off power and goals, e075c21; runs/release_1_3.rst |
-| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, e075c21 |
-| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, e075c21 |
-| Testbench runs | all pass | all 12, on RTL and on the synthesized and final netlists | sign-off bench and gatesim, e075c21 |
-| L1 bank at half a hit per cycle, searched just inside and just outside the sustainable rate | no hit lost inside; outside, drops counted and flagged, nothing else lost | inside: 36 searches, 0 dropped; outside: 66 searches, 38 dropped and counted in HITS_DROPPED, bit 16 set | rate run, sign-off bench, e075c21 |
-| One reset released as the other is asserted, gap 0 to 13.8 ns, both orders | not seen at the ports; each kind of one-sided release made | 94 pairs pass; 21 taken by clk_core alone and 5 by clk_ro alone, equal to the synchronizers' own count | reset_release run, sign-off bench and make assertion-checks, e075c21 |
-| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, e075c21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, e075c21; runs/mutants_first.rst |
-| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,200), e075c21 |
-| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.0% | sign-off placement and goals, e075c21 |
-| Final utilization | | 62.5% (899,494 um2 of cells) | sign-off placement, e075c21 |
-| Setup, slow, func and shift | met | +0.071 ns func, +16.551 ns shift | sign-off slack, e075c21 |
-| Setup, typical and fast | met | +2.747 and +3.204 ns func (output setup at scan_out; register paths +3.026 and +3.329) | sign-off slack, e075c21 |
-| Hold, slow, typical and fast, both modes | met | +0.090, +0.066, +0.016 ns | sign-off slack, e075c21 |
-| Recovery and removal | met | recovery +2.448 ns, removal +0.290 ns at worst | sign-off slack, e075c21 |
-| Insertion delay of every clock | at most 2.7 ns | clk_core 2.164, clk_bx 1.934, clk_ro 1.440, pclk 1.167 ns at slow | make measure, e075c21 |
-| Skew within each domain | at most 0.6 ns | clk_core 0.480, clk_bx 0.005, clk_ro 0.072, pclk 0.080 ns at slow | make measure, e075c21 |
-| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.889 to -1.095 ns at slow against -0.95) | make measure, e075c21 |
-| Clock pin slew | at most 150 ps | 114.1 ps at typical | sign-off clocks, e075c21 |
-| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.534 ns, 51.37 fF at worst | sign-off electrical, e075c21 |
-| Hold buffers | under 8% of standard-cell area | 0.96% (532 buffers, 17 of them the crossing ECO's delay cells) | make measure, e075c21 |
-| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, e075c21 |
-| Floorplan rules | all | all | make check-floorplan, e075c21 |
-| Scan shift through every chain | all eight | 8 of 8 (5 x 1,647, 17, 85, 240 flops) | make scan-shift, e075c21 |
-| Control outputs known after reset | all | all | make xcheck, e075c21 |
-| Static IR drop per rail | at most 2.5% | 0.033% VSS, 0.042% VDD | sign-off ir, e075c21 |
-| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, e075c21 |
-| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, e075c21 |
-| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 4 ps (trg_bcr setup at slow) | make handoff-check, e075c21 |
-| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.844, 0.496, 0.317 ns (bunch[3] to acc_bunch[3] at slow, bunch[1] to acc_bunch[1] at typical, message_ecr to acc_event[1] at fast); setup 2.734, 4.810, 5.983 ns (message_toggle to event_count[15]) | make measure-crossing, e075c21 |
+| Workload power at typical | at most 33.5 mW (10% below release 1.2.1's 37.31 mW) | 26.44 mW (clock network 9.17 mW) | sign-off power and goals, 8b6310f; runs/release_1_4.rst |
+| Readout rate, sustained workload | at least 40.08 M words/s | 40.08 | sign-off bench, 8b6310f |
+| Trigger latency at the ports, less readout latency | at most 10 clk_core cycles | 8 | sign-off bench, 8b6310f |
+| Testbench runs | all pass | all 12, on RTL and on the synthesized and final netlists | sign-off bench and gatesim, 8b6310f |
+| L1 bank at half a hit per cycle, searched just inside and just outside the sustainable rate | no hit lost inside; outside, drops counted and flagged, nothing else lost | inside: 36 searches, 0 dropped; outside: 66 searches, 38 dropped and counted in HITS_DROPPED, bit 16 set | rate run, sign-off bench, 8b6310f |
+| One reset released as the other is asserted, gap 0 to 13.8 ns, both orders | not seen at the ports; each kind of one-sided release made | 94 pairs pass; 21 taken by clk_core alone and 5 by clk_ro alone, equal to the synchronizers' own count | reset_release run, sign-off bench and make assertion-checks, 8b6310f |
+| Line and branch coverage | 90% each | 100%, 97.5% | sign-off coverage, 8b6310f |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors 1, 13 and 99 caught by the bound assertions of `make assertion-checks`) | sign-off mutants, 8b6310f; runs/mutants_first.rst |
+| Planned size | about 30,000 cells | 31,118 logic cells at depth 4 (37,919 synthesized) | runs/trial_synthesis.rst, ec0dd1e; sign-off size (31,424 logic cells, 38,194 synthesized), 8b6310f |
+| Die and starting utilization | formula of the plan, 53% | 2,537.76 x 1,160.46 um (2,944,969 um2, goal at most 2,945,000), 53.1% | sign-off placement and goals, make check-floorplan, 8b6310f |
+| Final utilization | | 62.7% (905,598 um2 of cells) | sign-off placement, 8b6310f |
+| Setup, slow, func and shift | met | +0.118 ns func, +15.397 ns shift | sign-off slack, 8b6310f |
+| Setup, typical and fast | met | +2.890 and +3.282 ns func | sign-off slack, 8b6310f |
+| Hold, slow, typical and fast, both modes | met | +0.156, +0.090, +0.041 ns | sign-off slack, 8b6310f |
+| Recovery and removal | met | recovery +2.218 ns, removal +0.302 ns at worst | sign-off slack, 8b6310f |
+| Insertion delay of every clock | at most 2.7 ns | clk_core 2.178, clk_bx 1.855, clk_ro 1.486, pclk 1.233 ns at slow | make measure, 8b6310f |
+| Skew within each domain | at most 0.6 ns | clk_core 0.486, clk_bx 0.095, clk_ro 0.016, pclk 0.131 ns at slow | make measure, 8b6310f |
+| Scheduled pins against the skew schedule | within 150 ps | all within it (SRAM pins -0.953 to -1.061 ns at slow against -0.95, matcher registers -0.046 to +0.094 ns against 0) | make measure, 8b6310f |
+| Clock pin slew | at most 150 ps | 112.9 ps at typical | sign-off clocks, 8b6310f |
+| SRAM pin slew and load | 0.595 ns, 64 fF at slow | 0.437 ns, 43.36 fF at worst | sign-off electrical, 8b6310f |
+| Hold buffers | under 8% of standard-cell area | 0.95% (527 buffers, 13 of them the crossing ECO's delay cells) | make measure, 8b6310f |
+| Hit-bus input registers within 150 um of their pins | all 384 | all, at most 32.1 um | make check-floorplan, 8b6310f |
+| Floorplan rules | all | all | make check-floorplan, 8b6310f |
+| Scan shift through every chain | all eight | 8 of 8 (3 x 1,647, 2 x 1,648, 17, 85, 244 flops) | make scan-shift, 8b6310f |
+| Control outputs known after reset | all | all | make xcheck, 8b6310f |
+| Static IR drop per rail | at most 2.5% | 0.042% VSS, 0.040% VDD | sign-off ir, 8b6310f |
+| DRC and LVS | clean | 0 violations, clean | sign-off drc and lvs, 8b6310f |
+| Antenna | none | none (the stricter deck: none either) | sign-off antenna and make antenna-strict, 8b6310f |
+| Hand-off views against flat timing | within 50 ps | 3,000 port checks, largest departure 43 ps (trg_bcr setup at slow; cause not investigated) | make handoff-check, 8b6310f |
+| Window between the clk_bx and clk_core pins: hold and setup slack of every clk_bx to clk_core register path | at least 0.250 ns at slow, typical and fast | hold 0.945, 0.556, 0.347 ns (bunch[5] to acc_bunch[5] at slow, bunch[3] to acc_bunch[3] at typical and fast); setup 2.536, 4.707, 5.917 ns (message_toggle to event_count[15]) | make measure-crossing, 8b6310f |
 
 ## Tools
 
