@@ -3,9 +3,9 @@ Quagga-TDC integration notes
 
 Quagga-TDC is delivered as one flat hard block, ``quagga_tdc``, in IHP SG13G2, with its six SRAM macros inside. It is the whole digital side of the 32-channel drift-tube front-end chip. The analog strip lies along its south edge, the serializer at its south-east corner, and the chip's clock generator, timing decoder and slow control to its north. What the block does at its ports is specified in the Quagga-TDC interface document, and how it is built in the Quagga-TDC specification.
 
-Release 1.4, which changes the APB copies, the matcher's retirement of aged accepts and the crossing constraints (run record Faults of release 1.3), is not signed off yet (run record Release 1.4 builds). Its pins, outline and port budgets are release 1.3's. The figures below are release 1.3's and stand until a release 1.4 build replaces them, apart from the scan chains, which are those of the build of a7c1ab4.
+Release 1.4 is signed off: ``make signoff`` on a clean checkout of 8b6310f, with an empty build folder, built the flow's layout and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check passed on the ECO's final database (run record Release 1.4 builds, Release build of 8b6310f). The hand-off views were then written from that database, the hand-off check passed with 3,000 port checks within 50 ps, and the clk_bx to clk_core measurement passed at every corner.
 
-Release 1.3 is signed off: ``make signoff`` on a clean checkout of e075c21, with an empty build folder, built the flow's layout and then the crossing ECO on its final database, ended SIGNOFF PASS on both sign-off configurations, and every project check and the hand-off check passed on the ECO's final database (run record Release 1.3 build and sign-off). Release 1.3 is a new layout with the RTL, constraints, outline, floorplan, pins and testbench of release 1.2.1. Its clock trees were rebuilt for power, which brings the workload power from 37.31 to 26.27 mW, and its crossing ECO adds 17 delay cells at 16 trigger-unit registers to keep the 0.25 ns window between the clk_bx and clk_core pins. The block's pins, abstract outline, supply straps and port budgets are those of release 1.2.1, while the clock arrivals, timing models, parasitics and power below are the new layout's. Every figure below is from the release 1.3 build unless it names another. Release 1.2.1 (685d864), release 1.2 (6075b0a) and release 1.1 (6bdd386) were signed off on their own commits, and release 1.0, the layout of 0f6a7a5, was not.
+Release 1.4 mends the faults of release 1.3 in the APB copies and in the matcher's retirement of aged accepts (run record Faults of release 1.3). Its exceptions between asynchronous clocks end only at the first stages of the synchronizers and at the registers that load the two qualified APB words, instead of covering whole clock pairs, and sign-off counts 31 timing exceptions in its constraints against 23 in release 1.3. Release 1.4 is a new layout of the changed RTL. Its pins, abstract outline, supply straps and port budgets are those of release 1.3, while the clock arrivals, timing models, parasitics, power and scan chains below are the new layout's. Every figure below is from the release 1.4 build unless it names another. Release 1.3 (e075c21), release 1.2.1 (685d864), release 1.2 (6075b0a) and release 1.1 (6bdd386) were signed off on their own commits, and release 1.0, the layout of 0f6a7a5, was not.
 
 Outline and placement
 ---------------------
@@ -60,7 +60,7 @@ Insertion delay
 
 The port budgets of the block count from the mean arrival of each clock at the block's registers. A chip clock tree that treats a block clock pin as one sink must therefore deliver the edge to that pin early by the mean register arrival below, so that the block's registers see the edge together with the chip's own. The latest arrival is the insertion delay that the specification limits to 2.7 ns. The trees are the same in both modes, and so are these figures.
 
-.. list-table:: Clock arrival inside the block, from the pin, in ns (release 1.3 build of e075c21, the ECO's final database, nominal extraction, scripts/measure_clocks.tcl)
+.. list-table:: Clock arrival inside the block, from the pin, in ns (release 1.4 build of 8b6310f, the ECO's final database, sign-off's extraction at each corner, scripts/measure_clocks.tcl)
    :header-rows: 1
 
    * - Clock
@@ -72,37 +72,37 @@ The port budgets of the block count from the mean arrival of each clock at the b
      - Latest, typical
      - Latest, fast
    * - clk_core
-     - 8,245
-     - 1.913
-     - 1.245
-     - 0.865
-     - 2.164
-     - 1.393
-     - 0.962
+     - 8,247
+     - 1.906
+     - 1.205
+     - 0.810
+     - 2.178
+     - 1.347
+     - 0.898
    * - clk_bx
      - 17
-     - 1.933
-     - 1.219
-     - 0.843
-     - 1.934
-     - 1.220
-     - 0.844
+     - 1.789
+     - 1.120
+     - 0.762
+     - 1.855
+     - 1.168
+     - 0.799
    * - clk_ro
      - 87
-     - 1.390
-     - 0.876
-     - 0.595
-     - 1.440
-     - 0.911
-     - 0.620
+     - 1.478
+     - 0.924
+     - 0.623
+     - 1.486
+     - 0.929
+     - 0.626
    * - pclk
-     - 240
-     - 1.131
-     - 0.721
-     - 0.487
-     - 1.167
-     - 0.748
-     - 0.504
+     - 244
+     - 1.179
+     - 0.734
+     - 0.484
+     - 1.233
+     - 0.766
+     - 0.507
 
 The sinks include the SRAM clock pins, which the skew schedule places early on purpose (see Hand-off views). ``make measure`` writes these figures for the final database into reports/measure_clocks.txt of the build.
 
@@ -111,9 +111,9 @@ clk_bx against clk_core
 
 clk_bx and clk_core must reach the block's pins edge-aligned, every rising edge of clk_bx together with a rising edge of clk_core. The block's constraints define both clocks at their pins with no source latency and no skew between them, and time the trigger messages from clk_bx into clk_core as ordinary synchronous paths. These paths lie inside the block, so the timing model does not show them, and the chip's timing run cannot check them. The skew that the chip leaves between the two pins adds directly to them, so it must stay within their slack.
 
-A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack. The chip may deliver either clock up to 0.25 ns after the other at every corner: every clk_bx to clk_core register path has at least 0.25 ns of hold slack and of setup slack at slow, typical and fast. The crossing ECO reaches that window by delay cells at the data pins of the capturing clk_core registers (the specification, Crossing ECO), 17 of them at 16 registers in release 1.3.
+A clk_core edge that arrives after the clk_bx edge takes from the hold slack of these paths, and a clk_bx edge that arrives after the clk_core edge takes from their setup slack. The chip may deliver either clock up to 0.25 ns after the other at every corner: every clk_bx to clk_core register path has at least 0.25 ns of hold slack and of setup slack at slow, typical and fast. The crossing ECO reaches that window by delay cells at the data pins of the capturing clk_core registers (the specification, Crossing ECO), 13 of them in release 1.4, one at each of the registers u_trigger.acc_bunch[11:0] and u_trigger.toggle_seen.
 
-.. list-table:: Slack of the clk_bx to clk_core register paths, in ns (release 1.3 build of e075c21, the ECO's final database, sign-off's extraction at each corner, func constraints, one corner a session, ``make measure-crossing``)
+.. list-table:: Slack of the clk_bx to clk_core register paths, in ns (release 1.4 build of 8b6310f, the ECO's final database, sign-off's extraction at each corner, func constraints, one corner a session, ``make measure-crossing``)
    :header-rows: 1
 
    * - Corner
@@ -122,22 +122,22 @@ A clk_core edge that arrives after the clk_bx edge takes from the hold slack of 
      - Setup slack, the most by which clk_bx may lag
      - Binding setup path
    * - slow
-     - 0.844
-     - u_trigger.bunch[3] to u_trigger.acc_bunch[3]
-     - 2.734
+     - 0.945
+     - u_trigger.bunch[5] to u_trigger.acc_bunch[5]
+     - 2.536
      - u_trigger.message_toggle to u_trigger.event_count[15]
    * - typical
-     - 0.496
-     - u_trigger.bunch[1] to u_trigger.acc_bunch[1]
-     - 4.810
+     - 0.556
+     - u_trigger.bunch[3] to u_trigger.acc_bunch[3]
+     - 4.707
      - u_trigger.message_toggle to u_trigger.event_count[15]
    * - fast
-     - 0.317
-     - u_trigger.message_ecr to u_trigger.acc_event[1]
-     - 5.983
+     - 0.347
+     - u_trigger.bunch[3] to u_trigger.acc_bunch[3]
+     - 5.917
      - u_trigger.message_toggle to u_trigger.event_count[15]
 
-The fast corner binds, and leaves 0.067 ns beyond the window. The hold slack already includes the block's hold uncertainty of 50 ps. There is no register path from clk_core into clk_bx. ``make measure-crossing`` writes these figures into reports/measure_crossing.txt beside the final database, and fails on any slack under 0.25 ns. The flow's own layout, before the crossing ECO, has 0.180, 0.094 and 0.051 ns of hold slack at slow, typical and fast (u_trigger.message_toggle to u_trigger.toggle_seen), and fails that measurement.
+The fast corner binds, and leaves 0.097 ns beyond the window. The hold slack already includes the block's hold uncertainty of 50 ps. There is no register path from clk_core into clk_bx. ``make measure-crossing`` writes these figures into reports/measure_crossing.txt beside the final database, and fails on any slack under 0.25 ns. The flow's own layout, before the crossing ECO, has 0.394, 0.228 and 0.142 ns of hold slack at slow, typical and fast (u_trigger.bunch[9] to u_trigger.acc_bunch[9]), and fails that measurement at typical and fast.
 
 Ports and budgets
 -----------------
@@ -274,36 +274,36 @@ The chip grid feeds the block through horizontal TopMetal2 straps, VDD and VSS a
 
 Static IR drop is counted from the feed points to the cells, at the activity of the sustained workload run. The drops of the block and of the chip grid down to the feed points add, so the two levels share the requirement's static budget of 2.5% per rail (30 mV at 1.2 V).
 
-.. list-table:: Supply figures (sign-off run of the ECO configuration in the release 1.3 build of e075c21, typical corner)
+.. list-table:: Supply figures (sign-off run of the ECO configuration in the release 1.4 build of 8b6310f, typical corner)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - static IR drop in the block at the workload's activity
+     - 0.040% (0.48 mV)
      - 0.042% (0.50 mV)
-     - 0.033% (0.40 mV)
    * - share of the 2.5% budget used by the block
+     - 1.6%
      - 1.7%
-     - 1.3%
    * - left to the chip grid down to the feed points
+     - 2.460%
      - 2.458%
-     - 2.467%
    * - workload power
-     - 26.27 mW
-     - 26.27 mW
+     - 26.44 mW
+     - 26.44 mW
    * - mean current at 1.2 V
-     - 21.9 mA
-     - 21.9 mA
+     - 22.0 mA
+     - 22.0 mA
 
-The crossing ECO's 17 delay cells add 0.1 uW to the workload power of the flow's layout (26.2719 mW against 26.2720 mW in the two sign-off runs of the release 1.3 build) and leave both IR drops as they were. Release 1.2.1 drew 37.31 mW (31.1 mA); the clock trees of release 1.3 account for the difference (run record Clock network power). The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
+The crossing ECO's 13 delay cells add 0.5 uW to the workload power of the flow's layout (26.4373 mW against 26.4367 mW in the two sign-off runs of the release 1.4 build) and leave both IR drops as they were. Release 1.3 drew 26.27 mW (21.9 mA). Release 1.2.1 drew 37.31 mW (31.1 mA), and the clock trees of release 1.3 account for that difference (run record Clock network power). The mean current is the workload power divided by the nominal supply. The flow makes no dynamic analysis, so no peak current has been produced. The sign-off run's IR check writes the static current of every grid segment and pin (ir/VDD.current.csv and ir/VSS.current.csv in its report folder), which ``make signoff`` produces for the release build.
 
 Scan and test
 -------------
 
 Every flip-flop is scanned, in eight chains, each in one clock domain. Chain i runs from scan_in[i] to scan_out[i]. The clk_core chains each take one vertical strip of the core, and every chain starts and ends at the north side of its region, with a port buffer beside each scan pin.
 
-.. list-table:: Chains (build of a7c1ab4)
+.. list-table:: Chains (release 1.4 build of 8b6310f)
    :header-rows: 1
 
    * - Chain
@@ -346,14 +346,14 @@ The chip's test controller drives the block as follows:
      - 0
      - pulses no closer than 50 ns
 
-scan_en and scan_mode must change only while all four clocks are stopped, because no mode times a path from either of them. In shift a scan_in may arrive up to 25 ns after the edge of its chain's clock, and a scan_out is valid 25 ns before the next edge, as in the shift table above. The shift constraints time every register path at 50 ns with scan_mode high, so capture at the shift period is covered and a faster capture is not. With scan_mode high the three reset pins reach the registers directly. The controller holds them high and steady while it shifts, since a reset pin that falls clears its registers at once. Loading the longest chain takes 1,647 x 50 ns = 82.35 us.
+scan_en and scan_mode must change only while all four clocks are stopped, because no mode times a path from either of them. In shift a scan_in may arrive up to 25 ns after the edge of its chain's clock, and a scan_out is valid 25 ns before the next edge, as in the shift table above. The shift constraints time every register path at 50 ns with scan_mode high, so capture at the shift period is covered and a faster capture is not. With scan_mode high the three reset pins reach the registers directly. The controller holds them high and steady while it shifts, since a reset pin that falls clears its registers at once. Loading the longest chain takes 1,648 x 50 ns = 82.4 us.
 
 In functional operation scan_en and scan_mode must be held low. scan_en also opens every clock gate, and scan_mode bypasses every reset synchronizer.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database, the ECO's by default, into its handoff/ folder (build/quagga_tdc_eco/handoff/ for release 1.3), and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. ``make signoff`` writes and checks them after the sign-off command, since the SPEF views are copies of the extraction that the command made.
+``make handoff`` writes every view from the final database, the ECO's by default, into its handoff/ folder (build/quagga_tdc_eco/handoff/ for release 1.4), and ``make handoff-check`` reads each one back in a fresh session and holds each model's port timing to the flat netlist's within 50 ps. The rules are in flow/handoff.mk. ``make signoff`` writes and checks them after the sign-off command, since the SPEF views are copies of the extraction that the command made.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ Hand-off views
    * - quagga_tdc.v, quagga_tdc_pg.v
      - routed netlist with scan chains and hold buffers, without and with supply connections, fill cells left out
    * - quagga_tdc_slow.spef, quagga_tdc_typ.spef, quagga_tdc_fast.spef
-     - extracted parasitics for each corner, sign-off's own where its run is newer than the final database, otherwise the nominal extraction scaled by 1.12, 1.0 and 0.88 as sign-off scales it
+     - extracted parasitics for each corner, copies of the extraction that sign-off timed, which ``make handoff`` refuses when it is older than the final database
    * - quagga_tdc_func_slow.sdc, quagga_tdc_func_typ.sdc, quagga_tdc_func_fast.sdc, quagga_tdc_shift_slow.sdc, quagga_tdc_shift_typ.sdc, quagga_tdc_shift_fast.sdc
      - the committed constraints resolved on the final database, with every budget restated from the clock port as a number
    * - pin_order.txt
