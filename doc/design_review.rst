@@ -164,7 +164,7 @@ Review findings
      - medium
      - make measure reads sign-off's extraction of each corner, and the clock ECO judges the pins on copies scaled as sign-off reads them and can move an early SRAM pin later by smaller branch buffers.
      - make measure in make signoff, after the sign-off run of the configuration that it measures; make measure-faults
-     - make measure runs in make signoff on sign-off's extraction (build of a7c1ab4). There it failed: clk_core skew 0.612 ns at slow against 0.6, and 27 matcher registers of the schedule 0.152 to 0.246 ns from their plan at slow, while every SRAM clock pin met its figure (-0.925 to -1.045 ns at slow against -0.95). Listed in signoff/pending.
+     - make measure passes in make signoff on sign-off's extraction (commit 8b6310f): clk_core skew 0.486 ns and insertion delay 2.178 ns at slow, every scheduled pin within 150 ps of its plan (SRAM clock pins -0.953 to -1.061 ns at slow against -0.95, matcher registers -0.046 to +0.094 ns).
 
 Known weaknesses
 ----------------

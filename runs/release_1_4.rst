@@ -253,5 +253,7 @@ The project checks passed on the ECO's final database: model-check, assertion-ch
 
 The hand-off views were written from the ECO's final database and read back in both modes at every corner, the GDS check passed, and 3,000 port checks lay within 50 ps of flat timing. The largest departure is 43 ps, trg_bcr setup at slow (flat -0.209 ns, model -0.166 ns); its cause was not investigated. The crossing measurement passed, with clk_bx to clk_core hold 0.945, 0.556 and 0.347 ns and setup 2.536, 4.707 and 5.917 ns at slow, typical and fast. ``make signoff`` ended at 01:27 with exit status 0.
 
+The commands of ``make clock-image`` (scripts/clock_tree_image.tcl and scripts/clock_tree_image.py), run after the build on the flow's final database in the release build folder, drew runs/images/clock_tree_8b6310f.png: 2,538 clk_core nets, all routed; 141 branch, 27,445 leaf and 132 trunk segments. runs/images/crossing_cells_8b6310f.png is the build's own close view of the crossing ECO's 13 delay cells (drawn in ``make signoff`` by the rule of ``make crossing-image``).
+
 Still open after the release: the hand-off's 43 ps departure at trg_bcr, the closing round's thresholds, which are margins and not derived, and the weaknesses that the design review lists.
 

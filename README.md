@@ -2,9 +2,9 @@
 
 Quagga-TDC is the time-to-digital readout core of a 32-channel muon chamber front-end chip. It timestamps the leading and trailing strobes of 32 drift tubes in 260 ps bins, pairs them into hit words, keeps each group of eight channels in its own L1 buffer (a two-port 512x32 SRAM), selects the hits in a window around each level-1 accept or passes every hit in triggerless mode, frames them and sends the frames to the serializer as 16-bit halves through a derandomizer of two more SRAMs. It is built flat in IHP SG13G2 at 120.24 MHz (clk_core), with clk_bx at 40.08 MHz, clk_ro at 80.16 MHz and pclk at 20 MHz, in two modes (`func` and `shift`).
 
-![Final layout](runs/images/final_e075c21.png)
+![Final layout](runs/images/final_8b6310f.png)
 
-The picture is the final layout of release 1.3, the crossing ECO's final database in the build of e075c21: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_e075c21.png shows the routed clk_core tree over the floorplan, and runs/images/crossing_cells_e075c21.png the crossing ECO's 17 delay cells (red) beside their clk_core registers (blue). The pictures of the earlier releases (final_6075b0a.png and clock_tree_6bdd386.png of releases 1.1 to 1.2.1, final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
+The picture is the delivered layout of release 1.4, the crossing ECO's final database in the build of 8b6310f: three macro columns (L1 banks 0 and 1, 2 and 3, derandomizer) with 300 um channels between the macro rows that hold each column's matchers and port logic, the clock lanes in the two column gaps, capture and pairing in the south band, trigger and APB in the north band, and the cells in green. runs/images/clock_tree_8b6310f.png shows the routed clk_core tree of that build over the floorplan, and runs/images/crossing_cells_8b6310f.png the crossing ECO's 13 delay cells (red) beside their clk_core registers (blue). The pictures of the earlier releases (final_e075c21.png, clock_tree_e075c21.png and crossing_cells_e075c21.png of release 1.3, final_6075b0a.png and clock_tree_6bdd386.png of releases 1.1 to 1.2.1, final_51f9159.png, and final.png and clock_tree_final.png of release 1.0) stay in runs/images beside them.
 
 ## Status
 
